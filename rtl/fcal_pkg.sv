@@ -32,6 +32,7 @@ package fcal_pkg;
   localparam logic [15:0] OS_MRK_HI = 16'hBC5F;
   localparam logic [3:0]  K_ORDERED_SET = 4'b1000;
   localparam logic [3:0]  K_DATA        = 4'b0000;
+  localparam logic [3:0]  K_CODE_VIOLATION = 4'b1111;
   localparam logic [7:0]  ALPA_ARB_FILL = 8'hF0;
 
   // loop port states, as STATUS reports them

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# CI steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+start=$(date +%s)
+
+step() {
+  local name=$1
+  shift
+  local begin
+  begin=$(date +%s)
+  echo "ci: $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - begin )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $(( $(date +%s) - begin )) s; last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+mkdir -p build/ci
+
+# Run function checks and the flow
+step function make function
+step withdrawn make check-withdrawn
+step flow make place-ci
+step early make early
+step floorplan make check-floorplan
+
+echo "ci: total $(( $(date +%s) - start )) s"
+[ -z "$failures" ] || echo "ci: failed:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
