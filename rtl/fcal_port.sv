@@ -2,7 +2,7 @@
 module fcal_port
   import fcal_pkg::*;
 #(
-  parameter int EXCHANGE_CACHE_ENTRIES = 32
+  parameter int EXCHANGE_CACHE_ENTRIES = 48
 ) (
   // clocks and resets
   input  logic        core_clk,
