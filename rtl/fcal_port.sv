@@ -343,6 +343,7 @@ module fcal_port
   logic [3:0]  tx_frame_word_k;
   logic        tx_frame_word_last;
   logic        tx_frame_word_pop;
+  logic        tx_eof_sent;
 
   tx_word_select word_select (
     .clk                 (core_clk),
@@ -371,6 +372,7 @@ module fcal_port
     .tx_frame_word_k     (tx_frame_word_k),
     .tx_frame_word_last  (tx_frame_word_last),
     .tx_frame_word_pop   (tx_frame_word_pop),
+    .tx_eof_sent         (tx_eof_sent),
     .init_word_data      (init_word_data),
     .init_word_k         (init_word_k),
     .init_word_take      (init_word_take),
@@ -647,6 +649,7 @@ module fcal_port
     .tx_frame_word_k         (tx_frame_word_k),
     .tx_frame_word_last      (tx_frame_word_last),
     .tx_frame_word_pop       (tx_frame_word_pop),
+    .tx_eof_sent             (tx_eof_sent),
     .written_pointer         (written_pointer),
     .free_pointer            (free_pointer),
     .txbuf_read_enable       (txbuf_read_enable),

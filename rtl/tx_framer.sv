@@ -54,6 +54,7 @@ module tx_framer
   output logic [3:0]  tx_frame_word_k,
   output logic        tx_frame_word_last,
   input  logic        tx_frame_word_pop,
+  input  logic        tx_eof_sent,
 
   // ring read side, pointers in beats with a lap bit
   input  logic [8:0]  written_pointer,
@@ -116,6 +117,7 @@ module tx_framer
   logic        drop;
   logic        streaming;
   logic        header_busy;
+  logic [1:0]  frames_in_flight;
   logic        advance;
   logic        end_of_frame;
   logic        header_done;
@@ -150,7 +152,6 @@ module tx_framer
   // completion
   logic        finished;
   logic        done_load;
-  logic        active_past_header;
 
   // accept commands into the queue
   assign command_accept = txp_cmd_valid && txp_cmd_ready;
@@ -211,7 +212,7 @@ module tx_framer
   // The compare is registered, and it is stale for a cycle after the next command changes, while resolved is still low.
   assign ring_filled = written_pointer - payload_start;
   assign start_taken = tx_frame_start && tx_frame_ready;
-  assign drop = resolved && !resolved_ok && payload_complete && !streaming;
+  assign drop = resolved && !resolved_ok && payload_complete && !streaming && frames_in_flight == 2'd0;
 
   // The stage register holds the word after the one in the output register, so the CRC adds it from a flop.
   assign advance = tx_frame_word_valid && tx_frame_word_pop;
@@ -450,9 +451,17 @@ module tx_framer
     assign prefetch[slot] = beat;
   end
 
-  // complete commands in order, the frame being sent last
-  assign active_past_header = streaming && !header_busy;
-  assign finished = ((command_next - command_done) > {2'd0, active_past_header});
+  // count frames past their header whose EOF has not left on ser_data
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frames_in_flight <= 2'd0;
+    end else begin
+      frames_in_flight <= frames_in_flight + {1'b0, header_done} - {1'b0, tx_eof_sent};
+    end
+  end
+
+  // complete commands in order, a frame once its EOF has left
+  assign finished = ((command_next - command_done) > {1'b0, frames_in_flight});
   assign done_load = finished && (!txp_done_valid || txp_done_ready);
   assign command_tail_next = command_tail + {2'd0, command_accept};
   assign command_done_next = command_done + {2'd0, done_load};

@@ -40,6 +40,7 @@ module tx_word_select
   input  logic [3:0]  tx_frame_word_k,
   input  logic        tx_frame_word_last,
   output logic        tx_frame_word_pop,
+  output logic        tx_eof_sent,
 
   // loop initialization words
   input  logic [31:0] init_word_data,
@@ -66,7 +67,9 @@ module tx_word_select
   logic [2:0]              startup_count;
   logic                    startup_push;
 
-  logic [35:0]             ring [RING_DEPTH];
+  logic [36:0]             ring [RING_DEPTH];
+  logic                    push_eof;
+  logic                    ser_eof;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   ring_count;
@@ -247,9 +250,13 @@ module tx_word_select
   end
 
   // write the output queue
+  // Each queued word carries a flag for a frame's EOF, so the framer completes a command only
+  // once its EOF has left on ser_data.
+  assign push_eof = take_frame && tx_frame_word_last;
+
   always_ff @(posedge clk) begin
     if (push) begin
-      ring[write_pointer] <= {push_k, push_data};
+      ring[write_pointer] <= {push_eof, push_k, push_data};
     end
   end
 
@@ -275,8 +282,12 @@ module tx_word_select
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ser_valid <= 1'b0;
+      ser_eof <= 1'b0;
     end else begin
       ser_valid <= 1'b1;
+      if (output_load) begin
+        ser_eof <= ring_empty ? push_eof : ring[read_pointer][36];
+      end
     end
   end
 
@@ -285,9 +296,11 @@ module tx_word_select
       if (ring_empty) begin
         {ser_k, ser_data} <= {push_k, push_data};
       end else begin
-        {ser_k, ser_data} <= ring[read_pointer];
+        {ser_k, ser_data} <= ring[read_pointer][35:0];
       end
     end
   end
+
+  assign tx_eof_sent = slot && ser_eof;
 
 endmodule
