@@ -45,8 +45,6 @@ module elastic_buffer
   logic        read_ordered_set;
   logic        read_sof;
   logic        read_in_frame;
-  logic        read_fill;
-  logic [31:0] last_fill;
   logic        read_empty;
   logic        read_low;
   logic        underrun;
@@ -142,22 +140,9 @@ module elastic_buffer
     end
   end
 
-  // keep the last fill word read, which an insertion repeats
-  assign read_fill = read_ordered_set
-                     && (read_data[23:0] == OS_IDLE[23:0]
-                         || (read_data[23:16] == OS_ARB_HI[7:0] && read_data[15:8] == read_data[7:0]));
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      last_fill <= OS_IDLE;
-    end else if (read_enable && read_fill) begin
-      last_fill <= read_data[31:0];
-    end
-  end
-
-  // An empty buffer inside a frame gives a fill word marked as a code violation, which spoils the frame.
+  // An empty buffer inside a frame gives IDLE marked as a code violation, which spoils the frame.
   always_ff @(posedge clk) begin
-    buffer_word_data <= read_enable ? read_data[31:0] : last_fill;
+    buffer_word_data <= read_enable ? read_data[31:0] : OS_IDLE;
     buffer_word_k <= read_enable ? read_data[35:32] : (underrun ? K_CODE_VIOLATION : K_ORDERED_SET);
     buffer_word_inserted <= !read_enable;
   end

@@ -1,0 +1,328 @@
+===================
+fcal_port testbench
+===================
+
+The testbench ``fcal_port_tb`` places the engine in a model of an arbitrated
+loop and drives its host ports, and it checks every word, notice, completion
+and register read against a reference model written from *fcal_port
+interface*. It is made of three files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``tb/fcal_ref.sv``
+     - reference model: ordered sets and word classes, the AL_PA table, CRC-32,
+       frames and headers, loop initialization frames, the exchange table and
+       login context with their updates and notice status, the register map
+   * - ``tb/fcal_loop.sv``
+     - the other ports on the loop, one ``loop_port`` object each
+   * - ``tb/fcal_port_tb.sv``
+     - clocks and resets, the SerDes and loop models, the host models, the
+       checkers and the runs
+
+The sign-off command builds the bench with Verilator and runs it once for
+each plusargs entry of ``design.json``, with ``+period_ns`` set to the core
+clock period. A run passes when its last line is ``BENCH PASS``. A watchdog
+ends a run that hangs with ``BENCH FAIL``.
+
+
+The loop around the engine
+==========================
+
+The SerDes model raises ``ser_ready`` in two of every three core cycles, so
+the engine sends one word per 18.82 ns, the nominal receive word rate. Every
+word taken on ``ser_data`` goes into the input queue of the loop model. Once
+per ``pcs_clk`` cycle the loop model takes one word from that queue, passes it
+through the chain of port models in loop order and drives the result on
+``pcs_data``, ``pcs_k`` and ``pcs_sync``. Like a real port, the queue deletes
+a fill word between frames when more than 10 words wait and sends IDLE when
+fewer than 4 wait, so the loop keeps running when ``pcs_clk`` is 200 ppm off.
+
+Each port model has its own port name, hard AL_PA and previous AL_PA, and it
+follows the same rules as the engine:
+
+- loop initialization, as master or by forwarding, with the claims in LIPA,
+  LIHA and LISA and its entry in LIRP,
+- arbitration with or without the access fairness window,
+- OPEN and OPENED, with R_RDYs for its own free receive buffers and frames
+  sent only while it holds credit,
+- closing, the responder never first.
+
+A test can hold a model's R_RDYs, give them one at a time, send a frame
+without credit, open with a replicate OPN, or mark a model port as inactive,
+which makes it a plain repeater. Error injection sits in the last port before
+the engine. A frame can carry a CRC error, a code violation, a word with
+``pcs_sync`` low, an ordered set inside it, a short or long length or a
+foreign D_ID. Words can also be injected between frames.
+
+
+Host models
+===========
+
+The register host runs the four-phase handshake on ``reg_clk``. One process
+serves every request in order and raises ``reg_req`` only after it has seen
+``reg_ack`` low. Every access must be acknowledged within 68 core cycles and
+4 register cycles of the request, which is the 64-cycle bound plus the
+crossing.
+
+The transmit host presents commands as soon as ``txp_cmd_ready`` allows and
+streams each command's payload after the command has been taken. In the line
+rate runs it holds itself to the stated host response: beats go back to back
+while ``txp_data_ready`` is high, and once a beat has waited on a low
+``txp_data_ready`` the next beat is presented 20 core cycles after that beat
+was taken. In the other runs the gaps are random, up to 20 cycles.
+
+The receive host takes every notice and reads each buffer with
+``rxp_data_ready`` high (line rate runs) or with random stalls. It reads a
+frame in one request or two, and the last request releases the buffer. A
+test can hold releases to keep the buffers full.
+
+
+Reference model and checks
+==========================
+
+The CRC-32 model is checked at the start of every run against two values from
+``zlib.crc32`` (a LISM frame and a short data frame). The checks below run in
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule
+   * - Sent frames
+     - Every frame in a circuit matches the next command in order: each header
+       word, the payload, the CRC, SOFi3 for SEQ_CNT 0 and EOFt for F_CTL
+       bit 19. Its D_ID is the circuit partner. Commands with an invalid
+       exchange or login entry send nothing and complete with status 1.
+   * - Completions
+     - One per command in command order, and status 0 only after the EOF has
+       been taken on ``ser_data``.
+   * - Received frames
+     - The bench classifies each frame entering on ``pcs_data`` in a circuit
+       as good or bad. Each good frame gives the next notice, with the status
+       and entry update of the reference model. A notice never names a buffer
+       that still holds an unreleased frame, and every beat read matches.
+   * - Transmit credit
+     - A shadow level counts R_RDYs received minus SOFs sent in the circuit
+       and must never go below 0. With a ready frame for the partner and
+       credit settled for 64 cycles, eight IDLEs in a row fail the run.
+   * - Receive credit
+     - A shadow level counts R_RDYs sent minus frames received, plus buffers
+       held. It must stay at or below 3 in every cycle, where a bad frame's
+       buffer is freed at the first word that shows the fault. An owed
+       R_RDY that stays unsent for 64 cycles and eight IDLEs fails the run,
+       and no R_RDY may follow the engine's CLS.
+   * - Repeated words
+     - While the engine repeats, each word on ``ser_data`` must be the next
+       word received, an IDLE inserted between frames or, while it
+       arbitrates, ARB(own) in place of an IDLE or a lower-priority ARB. Only
+       fill words between frames may be dropped. The checker starts at a
+       marker word and its shadow of the elasticity level (words received
+       and not yet sent) must stay within 28.
+   * - Arbitration
+     - ARB(own) only with a command whose payload is complete, and with
+       fairness on only after an IDLE has come by since the engine's last
+       circuit as opener. A higher-priority ARB is always repeated.
+   * - Loop initialization
+     - Every init frame the engine forwards or originates equals the
+       received frame after the engine's own update. The engine forwards
+       lower port names only. As master it sends each frame after the
+       previous one returned. STATUS, ALPA_MAP and LOOP_MAP match at the end.
+   * - Counters and interrupts
+     - COUNT_RX_FRAMES, COUNT_BAD_FRAMES and COUNT_TX_FRAMES match the
+       bench's counts, and IRQ_STATUS holds every bit that an event set and no
+       bit that none could set.
+   * - Resets
+     - ``ser_valid``, every ready and every valid are low during core reset,
+       ``reg_ack`` is low during register reset and from the fourth
+       ``reg_clk`` edge of a core reset, and ``ser_valid`` is high within 24
+       cycles after core reset ends.
+
+Where the order of two requests is free, as with a register write and an
+engine fetch of the same entry, the bench accepts either outcome and then
+checks that the table holds the value of the outcome it saw.
+
+
+Runs
+====
+
+Run times are wall times on the RTL with the sign-off's build options, one
+run at a time. All twelve take about 12 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 8
+
+   * - Run (plusargs)
+     - What it checks
+     - Time (s)
+   * - ``+test=workload``
+     - Two-port loop, 15 frames out and 12 in with 2,048-byte payloads in one
+       circuit, host at the stated response. Prints the three figures.
+     - 1.0
+   * - ``+test=init``
+     - Three ports: the engine as master by port name with a soft AL_PA,
+       CONTROL.init with the previous AL_PA claimed in LIPA, LIP from another
+       port with the hard AL_PA claimed in LIHA, a full loop that leaves the
+       engine not participating while a command waits, the command sent after
+       the next initialization, a two-port loop, AL_PA 00 as the soft choice,
+       CONTROL.enable cleared.
+     - 0.7
+   * - ``+test=arbitration``
+     - A higher-priority port winning while the engine arbitrates,
+       hand-over between destinations with fairness on, the same with
+       fairness off, an OPN for the engine while it arbitrates.
+     - 0.3
+   * - ``+test=credit``
+     - A login entry with every reserved bit set and no R_RDY for 300 word
+       times, zero-credit waits with one partner buffer, two R_RDYs 0 to 12
+       word times apart around the engine's SOF, buffers full with a frame
+       without credit, a new circuit with all buffers held, one R_RDY per
+       released buffer and the lowest free buffer first, replicate OPN.
+     - 0.6
+   * - ``+test=exchange``
+     - 64 exchanges interleaved, each a command out and two data frames
+       back, so a cache of 16 to 48 entries evicts. RX_ID learning, each notice
+       status bit, OX_ID above 127 and an invalid entry, commands on an
+       invalid exchange and an invalid login, every entry read back.
+     - 0.8
+   * - ``+test=errors``
+     - CRC error, code violation, ``pcs_sync`` low, an ordered set inside,
+       5 and 520 data words and a foreign D_ID, each between good frames.
+       Unknown ordered sets and code violations outside frames against
+       COUNT_UNKNOWN. ``pcs_clk`` stopped inside a frame (elastic error).
+       IRQ_STATUS write-one-to-clear.
+     - 0.4
+   * - ``+test=repeat_fast``
+     - Receive clock 200 ppm fast. 24 frames between two other ports through
+       the engine while it does not participate, then again while it
+       participates, with unknown ordered sets and MRK between frames. Fill
+       words must be deleted.
+     - 1.3
+   * - ``+test=repeat_slow``
+     - As ``repeat_fast`` with the receive clock 200 ppm slow. IDLEs must be
+       inserted.
+     - 1.2
+   * - ``+test=open_slow``
+     - As ``workload`` with 80 frames in and 83 out and the receive clock
+       200 ppm slow. No frame may be bad and no elastic error may be set.
+     - 3.0
+   * - ``+test=tables``
+     - A register write of an entry swept across a command's fetch and
+       across a received frame's update, a 64-bit read with an update between
+       its two requests, reads and writes of dirty entries while the cache
+       evicts them, a login entry rewritten while commands resolve it.
+     - 0.6
+   * - ``+test=resets``
+     - Random inputs and random reset timing from the start, each reset in
+       each of 14 ``reg_clk`` cycles of a register write, then each reset
+       alone and all together in mid-traffic at 190 ns, with a register read,
+       a command and a buffer read in the first cycle after each reset ends.
+     - 1.0
+   * - ``+test=registers``
+     - Reset values of every register, read-write patterns and reserved
+       bits, writes to read-only registers, unused addresses, byte address
+       bits, all 256 table entries through both windows, a high-word write
+       after a low-word write of another entry, every interrupt cause with
+       IRQ_ENABLE and ``reg_irq``, register accesses at line rate.
+     - 1.1
+
+
+Figures
+=======
+
+The workload run prints three figures for the locked goals. The values below
+come from ``+test=workload`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 10 10
+
+   * - Figure
+     - Meaning
+     - Value
+     - Goal
+   * - ``tx_frame_words``
+     - slots from the first to the last SOF sent, over frames less one,
+       rounded up
+     - 527
+     - 527
+   * - ``rx_frame_words``
+     - ``pcs_clk`` cycles from the first to the last SOF received, over
+       frames less one, rounded up
+     - 527
+     - 527
+   * - ``rx_read_cycles``
+     - longest time from an accepted ``rxp_req`` to its first beat on
+       ``rxp_data``, with ``rxp_data_ready`` high, in core cycles
+     - 4
+     - 5
+
+
+Open misses
+===========
+
+These checks fail on the RTL and stay in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Seen
+     - Run
+   * - Repeated words
+     - Words are moved or added in the repeat path. pcs brings OPN(e8,01),
+       R_RDY, R_RDY, R_RDY, IDLE and ser shows OPN(e8,01), R_RDY, ARB(01),
+       R_RDY, ARB(01), R_RDY, ARB(01). After an EOF, pcs brings MRK, ARB(F0),
+       IDLE and ser shows ARB(F0), ARB(F0), MRK.
+     - ``arbitration``, ``repeat_fast``, ``repeat_slow``
+   * - Loop initialization
+     - With AL_PA 00 free, the engine claims 01 in LISA, not the lowest clear
+       bit.
+     - ``init``
+
+
+Options for debugging
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Effect
+   * - ``+seed=N``
+     - seeds ``$urandom`` (payloads, host gaps, reset timing)
+   * - ``+frames=N``
+     - frame count of ``workload``, ``open_slow`` and the repeat runs
+   * - ``+ppm=N``
+     - receive clock offset in ppm, positive for a faster ``pcs_clk``
+   * - ``+trace_from_ns=T +trace_to_ns=T``
+     - prints every word on ``pcs_data`` and ``ser_data`` in that window
+   * - ``+watchdog_us=T``
+     - watchdog time (default 3,000 us)
+
+Each kind of failure is printed three times and then only counted. The count
+of the rest is printed before the verdict.
+
+
+What the bench leaves out
+=========================
+
+- The fixed delay of the repeat path is not checked, only the order and
+  content of the words.
+- The lowest free buffer first is checked only in the directed case of
+  ``+test=credit``.
+- COUNT_TX_FRAMES is accepted either with or without the init frames the
+  engine sent, because the interface does not say which.
+- Reserved bits of the read-write registers are expected to read 0.
+- IRQ_STATUS bit 2 is never required to be clear, since every initialization
+  receives LIP.
+- The collision rule on the ten macros is asserted in ``sram_256x32``, not
+  in the bench.
