@@ -310,7 +310,11 @@ module loop_init
     end else if (init_start) begin
       alpa_map <= '0;
     end else if (bitmap_word && rx_store && rx_code == CODE_LISA) begin
-      alpa_map[32*bitmap_select +: 32] <= rx_word_data | ((lowest_here && !search_found) ? lowest_mask : 32'h0);
+      for (int word = 0; word < 4; word++) begin
+        if (bitmap_select == 2'(word)) begin
+          alpa_map[32*word +: 32] <= rx_word_data | ((lowest_here && !search_found) ? lowest_mask : 32'h0);
+        end
+      end
     end
   end
 
@@ -503,7 +507,12 @@ module loop_init
           payload_word[31:24] = 8'(lirp_position);
         end
         if (next_payload == lirp_word) begin
-          payload_word[8*(3 - 32'(lirp_position[1:0])) +: 8] = claim_al_pa;
+          case (lirp_position[1:0])
+            2'd0:    payload_word[31:24] = claim_al_pa;
+            2'd1:    payload_word[23:16] = claim_al_pa;
+            2'd2:    payload_word[15:8] = claim_al_pa;
+            default: payload_word[7:0] = claim_al_pa;
+          endcase
         end
       end
     end

@@ -43,6 +43,8 @@ package fcal_loop;
     logic [31:0] loop_map [$];
     int cls_drop;
     int inits_done;
+    // fill word this port sends as loop master while it waits for its frames
+    word_t master_fill = W_IDLE;
     bit was_master;
     word_t txq [$];
 
@@ -228,7 +230,7 @@ package fcal_loop;
         send_init(p);
         return txq.pop_front();
       end
-      return W_IDLE;
+      return state == ST_INIT_MASTER ? master_fill : W_IDLE;
     endfunction
 
     function void send_init(data_queue_t p);

@@ -200,6 +200,7 @@ module fcal_port_tb;
 
   phase_t dut_phase = PHASE_OFF;
   realtime circuit_opened_ns = 0.0;
+  int init_arb_f0_sent = 0;
   bit dut_enabled = 0;
   bit dut_fairness = 1;
   logic [7:0] dut_alpa = 8'hFF;
@@ -764,7 +765,10 @@ module fcal_port_tb;
         end
       end
       KIND_IDLE: ;
-      KIND_ARB: if (w[7:0] != 8'hF0) fail($sformatf("DUT sent %s during initialization", word_name(w)));
+      KIND_ARB: begin
+        if (w[7:0] != 8'hF0) fail($sformatf("DUT sent %s during initialization", word_name(w)));
+        init_arb_f0_sent++;
+      end
       default: fail($sformatf("DUT sent %s during initialization", word_name(w)));
     endcase
   endfunction
@@ -2053,6 +2057,8 @@ module fcal_port_tb;
 
     note("phase: LIP from another port, that port is master, hard AL_PA claimed in LIHA");
     two.port_name = 64'h2000_0000_0000_0001;
+    two.master_fill = arb_word(8'hF0);
+    init_arb_f0_sent = 0;
     two.previous_alpa = 8'h01;
     two.previous_valid = 1;
     reg_write_word(A_ALPA_CONFIG, 32'h123);
@@ -2062,6 +2068,8 @@ module fcal_port_tb;
     wait_ports_up("LIP");
     check_status("LIP");
     if (dut_master || dut_alpa != 8'h23) fail($sformatf("LIP: DUT took %02h master %0d, expected 23 and not master", dut_alpa, dut_master));
+    if (init_arb_f0_sent == 0) fail("LIP: DUT, not master, never repeated the master's ARB(F0) fill words");
+    two.master_fill = W_IDLE;
     reg_expect(A_IRQ_STATUS, 32'h5, 32'h5, "LIP and init done interrupts");
 
     note("phase: every AL_PA taken, DUT not participating, its command stays queued");
@@ -2979,6 +2987,18 @@ module fcal_port_tb;
     tables.login_high[21] = 32'hDDDD_0004;
     check_login(20, "login low write held");
     check_login(21, "login high write of another entry");
+
+    note("phase: high-word read after a low-word read of the neighbouring entry");
+    write_exchange(12, 32'h1200_0012, 32'h8012_0012);
+    write_exchange(13, 32'h1300_0013, 32'h8013_0013);
+    reg_read_word(A_EXCHANGE + 12'(8 * 13), value);
+    reg_read_word(A_EXCHANGE + 12'(8 * 12 + 4), value);
+    if (value != 32'h8012_0012) fail($sformatf("high word of exchange 12 after the low word of 13 reads %08h", value));
+    write_login(22, 32'h2200_0022, 32'h2222_0022);
+    write_login(23, 32'h2300_0023, 32'h2323_0023);
+    reg_read_word(A_LOGIN + 12'(8 * 23), value);
+    reg_read_word(A_LOGIN + 12'(8 * 22 + 4), value);
+    if (value != 32'h2222_0022) fail($sformatf("high word of login 22 after the low word of 23 reads %08h", value));
 
     note("phase: interrupt status, enable and reg_irq");
     configure(64'h2000_0000_0000_0007, 9'h108, 16'h1920, 1);
