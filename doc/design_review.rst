@@ -1,0 +1,302 @@
+=========================
+fcal_port design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it:
+traffic, limits and errors, mode changes, resets, and the area, timing, clock
+and power budgets. Findings R1 to R11 come from the first review and S1 to S5
+from a second one. M1 to M6 come from the protocol models
+``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
+fault switch of a model, that model fails with the switch set to true. Each
+fix below is in *fcal_port plan* or *fcal_port interface* as built, and
+no requirement was eased. Testbench runs are named by their plusargs, and a
+run said to pass does so in the bench check of the sign-off command on the RTL
+as built.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write-back of exchange entry 17 (word 34) on port 0 meets a register
+       read of word 34 on port 1 in the same cycle, and the macro returns
+       undefined data. A login read by the loop port can meet a register
+       write the same way, and a two-word entry written between a reader's
+       two reads is seen half old and half new.
+     - serious
+     - ``table_access`` is the only path to the tables, with the exchange
+       engine as its one client. It serves one command at a time, all reads
+       or all writes, so a read never meets a write, and issues an entry's
+       two words in consecutive cycles. ``reg_file`` holds a register write's
+       low word until the high word arrives.
+     - collision assertion in ``sram_256x32`` in every run, ``+test=tables``,
+       ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``, ``BUG_SPLIT_WRITE``)
+   * - R2
+     - Register accesses bypassed the cache. With exchange 5 cached and dirty
+       at sequence count 7 and the table at 3, a register read returns 3, and
+       a host write that aborts the exchange is overwritten by the next
+       eviction.
+     - serious
+     - Register accesses to the exchange table go through the exchange
+       engine. A hit is served from the cache entry and a miss from the
+       table.
+     - ``exchange_cache.m``, ``+test=tables``
+   * - R3
+     - A reset of one domain left each crossing half reset. With both
+       elasticity buffer pointers at 9, ``pcs_rst_n`` clears the write
+       pointer, the core side samples a mixed Gray value and counts 23
+       entries, and stale R_RDY and SOF words corrupt the credit count. A
+       ``reg_rst_n`` during the acknowledge of read A lets read B return A's
+       data.
+     - serious
+     - A reset of either side resets both halves of every crossing it
+       touches, and a side in reset looks full to the writer and empty to the
+       reader. Both ports stay idle until both sides are out of reset, and a
+       new request is raised only after the acknowledge is seen low.
+     - ``+test=resets``
+   * - R4
+     - Repeat mode had no word reserve and no rate matching. The buffer was
+       read once per core cycle and stayed empty, so a slot inside a repeated
+       frame could find no word. A 200 ppm offset gains or loses 0.1 word a
+       frame with nowhere to absorb it.
+     - serious
+     - The read side takes one word per slot. The write side deletes fill
+       words between frames above half, keeping two in every gap, and the read
+       side inserts an IDLE below half (see S1). The no-overflow claim needs
+       three fill words between received frames.
+     - ``+test=repeat_fast``, ``+test=repeat_slow``, the repeat checker's
+       shadow of the level
+   * - R5
+     - The exchange table was read on port 0, whose dout0 pins face the outer
+       edge. The net back to the band is about 0.6 mm (116 fF on met3)
+       against the pin's 27.6 fF limit, with half a cycle to capture.
+     - serious
+     - Every macro is read only on port 1 and written only on port 0, the
+       tables included.
+     - ``signoff run --early`` electrical check at placement, dout1 capture
+       timing at the slow corner
+   * - R6
+     - The ``core_clk`` pin sat under the centre south macro, and the delay
+       was counted from the band's centre. The detour put the farthest macro
+       clock pin about 3.7 mm from the port, and gated flops at the band's
+       west corners came to about 4.6 ns with the derate.
+     - serious
+     - ``core_clk`` enters at the south mouth of the channel nearest the
+       centre, with a buffer at the pin and the trunk up that channel. The
+       farthest sink is about 3.1 mm away, and the budget from the port is
+       about 3.10 ns.
+     - insertion-delay script after each clock tree
+   * - R7
+     - With a one-payload ring, the last beat of frame k+1 could be written
+       only 9 word times (13.5 core cycles) before its SOF was due, and the
+       path through the host took 7 to 8 of them. A host answering in 10
+       cycles delayed every SOF past 527 words, and a decision taken at frame
+       k's EOF closed the circuit after every full frame.
+     - moderate
+     - A 16-word prefetch frees the last address 16 word times earlier, which
+       leaves about 30 core cycles for the host's last beat after the flags.
+       A command for the open destination keeps the circuit open until its
+       payload is complete (see M5). The host presents beats back to back
+       while ``txp_data_ready`` is high, and the next beat within 20 core
+       cycles of its rise.
+     - ``+test=workload`` (figure ``tx_frame_words``)
+   * - R8
+     - Scan shift ran through the reset synchronizers. A 0 shifted into the
+       last stage of the core reset synchronizer resets every core flop, and
+       the chains unload zeros.
+     - moderate
+     - While ``test_mode`` is high each ``reset_sync`` passes its raw reset
+       port through, and the resets are held inactive in shift.
+     - scan shift simulation through every chain, test-mode entries in the
+       crossing list
+   * - R9
+     - The receive-read pipeline could be read two ways.
+     - minor
+     - Stated edge by edge. The read address register loads at the accepting
+       edge and the address reaches the banks at the next edge, a full-cycle
+       path of up to about 2.5 mm.
+     - ``+test=workload`` (figure ``rx_read_cycles``, 4 by design), timing of
+       that path
+   * - R10
+     - The outline left out the taps.
+     - minor
+     - About 0.05 mm2 of taps raise the core to about 5.24 mm2.
+     - ``check_floorplan`` at first placement
+   * - R11
+     - The reset synchronizers were not in the crossing list.
+     - minor
+     - Each reset has its reset scheme, with a test-mode entry for its bypass.
+     - sign-off crossing check
+   * - S1
+     - In an open circuit with back-to-back frames both ways and pcs_clk
+       200 ppm slow, the level falls 0.105 word per frame. Only the
+       transmitter inserted fill words, and its fill words fell inside
+       received frames, so the 8 words of margin were gone after about 76
+       frames (0.75 ms).
+     - serious
+     - The read side itself skips a read when its view of the level is 6 or
+       less and the stream is between frames, whatever the transmitter sends,
+       and hands the decoder an IDLE, marked inserted. In repeat mode the IDLE
+       is transmitted, as ARB(own) while the engine arbitrates.
+     - Fixed. ``+test=open_slow`` (80 frames) passes, as do
+       ``+test=repeat_slow`` and the empty-read assertion in ``async_fifo``
+   * - S2
+     - Entry 5 is being fetched (table reads in cycles 1 and 2, install in
+       cycle 4) when a register write misses in cycle 3 and writes the table.
+       The cache installs the old entry, and its later write-back erases the
+       host's write. An entry awaiting write-back after eviction gives stale
+       reads and loses writes the same way.
+     - serious
+     - The exchange engine serves one request at a time and finishes each
+       fetch, eviction and update before it looks up the next request, so a
+       register access never meets a fetch or eviction of its entry. Window
+       misses go to the table and never allocate a cache entry.
+     - Fixed. ``+test=tables`` passes. ``exchange_cache.m`` (``BUG_NO_BUSY``,
+       ``BUG_NO_FETCH_LOCK``, ``BUG_LOCK_AFTER_BUSY``,
+       ``BUG_WRITEBACK_SNAPSHOT``)
+   * - S3
+     - Receive credit between circuits was open to two readings. A login
+       credit of 3 loses the next partner's first frame when the previous
+       circuit left all buffers full. Credit from releases only leaves the
+       next partner with no R_RDY when all buffers are free.
+     - serious
+     - Login BB_Credit is 0. Both credit counts are 0 at each open. The
+       engine sends an R_RDY in OPEN or OPENED whenever the buffers actually
+       free exceed promised, which gives one for each free buffer at the open
+       and then one for each buffer freed. The counts are kept through the
+       closing states (see M1).
+     - Fixed. ``+test=credit`` passes. ``loop_circuit.m``
+       (``BUG_OPEN_ALL_BUFFERS``)
+   * - S4
+     - ``reg_rst_n`` alone, just before the core edge that samples the held
+       address and data, clears them while they are sampled, and the core
+       writes a mixed address. Asserting the core copy asynchronously instead
+       changes handshake flops near the edge where ``table_access`` samples
+       them, and the crossing's bound does not cover that reset path.
+     - serious
+     - The held address and data registers have no reset and hold their
+       value until the core half is idle. A foreign reset is asserted at the
+       third edge of the receiving clock, through ``reset_sync``. A window
+       access that the exchange engine has accepted completes in the tables
+       and its response is dropped.
+     - Fixed. ``+test=resets`` (each reset in each cycle of a register
+       write) passes
+   * - S5
+     - The host reads the low word of cached entry 7, a frame then updates
+       its sequence count and relative offset, and the high-word read returns
+       the new value. The two words never existed together.
+     - moderate
+     - A low-word read fetches the whole entry in one engine request and
+       captures the high word in ``reg_file``. A high-word read of the same
+       entry that comes next returns the captured word. Any other register
+       access clears the capture.
+     - Fixed. ``+test=tables`` (64-bit read with an engine update between
+       its two requests) and ``+test=registers`` (high-word read after a
+       low-word read of the neighbouring entry) pass. ``exchange_cache.m``
+   * - M1
+     - The engine sends its last frame to P and then CLS, while P, holding
+       the engine's R_RDY, sends a frame. The frame arrives in XMITTED_CLOSE.
+       With promised cleared at the CLS, it is taken as a frame without credit
+       and dropped.
+     - serious
+     - Promised and transmit credit are kept through XMITTED_CLOSE and
+       RCVD_CLOSE and cleared when the state machine enters MONITORING or
+       INITIALIZING. Every SOF that opens a buffer takes one from promised,
+       good frame or bad.
+     - ``loop_circuit.m`` (``BUG_PROMISED_AT_CLS``), ``+test=credit``
+   * - M2
+     - Credit carried from a circuit with P into the next one with Q lets the
+       engine send to Q on a stale R_RDY of P, and the frame reaches Q
+       without credit.
+     - serious
+     - Both counts are held at 0 whenever the engine is in none of OPEN,
+       OPENED, XMITTED_CLOSE and RCVD_CLOSE, so every circuit opens with both
+       at 0.
+     - ``loop_circuit.m`` (``BUG_KEEP_CREDIT``), ``+test=arbitration``
+       (hand-over between destinations), ``+test=credit``
+   * - M3
+     - CLS crossing CLS. The engine answers the partner's CLS that reaches it
+       in XMITTED_CLOSE, and the stray CLS circulates until it meets the next
+       arbitration. The engine then receives its own ARB while not
+       arbitrating.
+     - serious
+     - A CLS received in XMITTED_CLOSE ends the circuit and is neither
+       answered nor repeated. A received ARB(own) outside ARBITRATING is sent
+       on as IDLE and changes no state.
+     - ``loop_circuit.m`` (``BUG_CLS_CROSSING``). No testbench run forces
+       the crossing.
+   * - M4
+     - The read side inserts IDLEs while the engine monitors. Counted as
+       received IDLEs, they reopen the fairness window on local words, and
+       the engine can win arbitration again and again while a
+       lower-priority port waits.
+     - serious
+     - An inserted word (``rx_word_inserted``) never counts as a received
+       IDLE. The inserted word is an IDLE, and while the engine arbitrates
+       ``tx_word_select`` sends ARB(own) in its place.
+     - Not modelled. The testbench checks every ARB(own) sent against the
+       IDLEs received on ``pcs_data`` (``+test=arbitration``).
+   * - M5
+     - The close rule said both "close when no ready command for the partner"
+       and "wait while its payload arrives", and the framer gave the
+       destination only with a ready command. The loop port could not tell a
+       late payload from a command for another port, so it closed and
+       arbitrated again for every frame whose payload came late.
+     - moderate
+     - The framer gives ``tx_frame_pending``, ``tx_frame_resolved`` (with the
+       destination) and ``tx_frame_ready``. The engine closes only when the
+       queue is empty or the head command is resolved for another
+       destination, waits while the head is unresolved or its payload is
+       arriving, and arbitrates only for a ready head. A failed resolve is
+       completed with status 1 and never shown as resolved.
+     - ``loop_circuit.m`` (``BUG_HANDOVER_POP``, deadlock and liveness
+       checks), ``+test=workload`` (all frames in one circuit),
+       ``+test=arbitration``
+   * - M6
+     - A register read that misses reads the entry's two words in two
+       port-1 cycles. With the engine first on port 1, the engine can fetch,
+       update and write back the same entry between them, and the host reads
+       half an old and half a new entry.
+     - serious
+     - The two reads of an entry are issued in consecutive cycles with no
+       write of it between, for register misses as for fetches.
+       ``table_access`` serves each command whole, one at a time.
+     - ``exchange_cache.m`` (``BUG_SPLIT_MISS_READ``), ``+test=tables``
+
+
+Raised and not changed
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Point
+     - Reason
+   * - The specification's limits hold no goal on the insertion delay.
+     - The sign-off command's clock latency counts registers only and leaves
+       the macro clock pins out. The project's insertion-delay script holds
+       the 3.5 ns target instead.
+   * - The cell ceiling is 70,000, twice the planned 35,000.
+     - Synthesis settings alone move the count by half. The planned size is
+       held by the exchange cache size set at first synthesis, not by the
+       ceiling.
+   * - In shift mode every port, the functional interfaces included, is held
+       to 50% of the shift period.
+     - The requirements give no shift budget, and 50% is at least as strict
+       as any functional share.
+   * - The read side inserts IDLE. FC-AL practice inserts the current fill
+       word, and an IDLE inserted into a repeated stream of ARBs can reopen
+       the access fairness window of the ports downstream.
+     - The specification and the repeat-path checker of the testbench both
+       state IDLE. The effect is a fairness window opened early downstream,
+       never a lost or reordered word. While the engine itself arbitrates the
+       inserted IDLE leaves as ARB(own).

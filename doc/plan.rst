@@ -1,0 +1,963 @@
+==============
+fcal_port plan
+==============
+
+fcal_port is the 2GFC arbitrated-loop initiator port engine of a dual-port host
+bus adapter. It sits between the port's SerDes and PCS and the chip's host DMA
+engine, and it is built on sky130hd at a 79.6875 MHz core clock with ten
+sky130_sram_1kbyte_1rw1r_32x256_8 macros. The block is hardened flat as one
+level, ``fcal_port``, and the chip instantiates it twice.
+
+This plan is the specification of the block, with its floorplan and clocking.
+The ports, the registers, the word and frame formats and the outcomes that the
+host sees where requests meet are given in *fcal_port interface*. Section names
+in italics refer to that document.
+
+
+Units
+=====
+
+Every unit is a set of hand-written modules, one module per file. Kit cells and
+macros are named only inside the wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Unit
+     - Modules
+     - Domain
+     - Function
+   * - Receive word interface
+     - ``rx_word``, ``elastic_buffer``, ``async_fifo``, ``ordered_set_decoder``
+     - pcs_clk, then core_clk
+     - Registers the PCS words, crosses them to core_clk through the
+       elasticity buffer and classifies each word.
+   * - Loop port state machine
+     - ``loop_port``, ``loop_init``, ``credit_control``
+     - core_clk
+     - Loop port states, loop initialization, arbitration within the access
+       fairness window, OPN and CLS, repeat mode, BB_Credit in both
+       directions and the send, wait or close decision.
+   * - Receive framer
+     - ``rx_framer``, ``rx_crc``, ``rx_buffer_control``, ``rx_read``
+     - core_clk
+     - Frame delineation, CRC-32 check, headers of the three credit buffers
+       in flops, payload writes, buffer ownership, host reads.
+   * - Transmit framer
+     - ``tx_framer``, ``tx_crc``, ``tx_buffer_control``, ``tx_word_select``
+     - core_clk
+     - Host payload writes, frame build, CRC-32, and the choice in each word
+       slot between frame words, R_RDY, primitives, repeated words and fill
+       words.
+   * - Exchange engine
+     - ``exchange_engine``, ``exchange_cache``, ``table_access``
+     - core_clk
+     - OX_ID and RX_ID match in the active-exchange cache, fetch and
+       write-back, sequence count and relative offset updates, login reads,
+       register access to the tables, and the only path to both tables.
+   * - Register port
+     - ``reg_port``, ``reg_file``
+     - reg_clk, core_clk
+     - Request/acknowledge crossing, configuration and status, table
+       windows, interrupt.
+   * - Wrappers
+     - ``sram_256x32``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - any
+     - The only modules that instantiate macros, clock gates and
+       synchronizer flops.
+
+A slot is a core_clk cycle in which ``ser_ready`` is high. The transmit framer
+hands out one word per slot, and the elasticity buffer's read side takes one
+word per slot.
+
+
+Data flow and line rate
+=======================
+
+The receive path runs east to west. Words from the PCS enter the elasticity
+buffer on the east edge, pass the decoder and the receive framer, are written
+into a credit buffer, and are read by the host on the west edge. The transmit
+path runs west to east. The host writes payload into the transmit frame buffer,
+and the transmit framer builds the frame and hands it to the SerDes on the east
+edge. The loop port state machine sits on the east side beside both framers,
+and the exchange engine sits in the middle.
+
+A full frame is 521 words (SOF, six header words, 512 payload words, CRC and
+EOF). With the minimum of six ordered sets between frames it takes 527
+transmission words, which is the line rate in both directions. The core clock
+runs at 1.5 times the word rate, which gives a frame 790 core cycles in each
+direction. Every unit handles a word in one core cycle, which leaves a third of
+the cycles of each path spare.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Instances
+     - Contents
+     - Port 0 (write)
+     - Port 1 (read)
+   * - ``rx_buffer0_bank0``, ``rx_buffer0_bank1``, and the same for buffers 1
+       and 2
+     - three receive credit buffers, 512 words each
+     - receive framer
+     - host reads
+   * - ``tx_buffer_bank0``, ``tx_buffer_bank1``
+     - transmit frame buffer, a 512-word ring
+     - host writes
+     - transmit framer
+   * - ``exchange_table``
+     - 128 exchange entries of 64 bits
+     - write-back, register writes
+     - fetches, register reads
+   * - ``login_context``
+     - 128 login entries of 64 bits
+     - register writes
+     - transmit resolves, register reads
+
+Every macro is written only on port 0 and read only on port 1, the tables
+included. Port 1's data pins (dout1) sit on the macro edge that faces the
+logic, while dout0, din0, clk0 and most address pins sit on the outer edge.
+Word w of a 512-word buffer is held in bank (w mod 2) at address (w div 2), so
+one 64-bit beat reads or writes both banks at one address in one cycle. Table
+word 2e holds the low word of entry e and word 2e+1 its high word.
+
+A 1rw1r macro returns undefined data when port 1 reads the address that port 0
+writes in the same cycle. For the receive buffers, buffer ownership keeps the
+two apart, and a host read that would meet the framer's write of the same
+address in the same cycle is held for one cycle, whatever the host requests.
+For the transmit ring, the ring pointers keep them apart. ``table_access``
+never issues a read and a write in the same cycle. The ``sram_256x32`` wrapper
+asserts this collision rule on all ten macros.
+
+The macro's read data appears after the falling edge that follows the sampling
+edge and holds until the next read. It is captured at the next rising edge by a
+register placed beside the macro's dout1 pins.
+
+
+Receive word interface and elasticity buffer
+============================================
+
+``rx_word`` registers ``pcs_data``, ``pcs_k`` and ``pcs_sync`` on pcs_clk. A
+word received with ``pcs_sync`` low keeps its data and is given all four K
+flags (k = 1111, ``K_CODE_VIOLATION``), the form in which every code violation
+is carried inside the block.
+
+The elasticity buffer holds 16 entries of 36 bits (data and K flags). It is
+written on pcs_clk and read on core_clk, and its Gray-coded pointers cross
+through two-flop synchronizers. The read side takes one word in each slot, in
+repeat mode and in a circuit alike. Both sides, and the decoder, treat the
+stream as inside a frame from a SOF up to the next ordered set of any other
+kind, and as between frames otherwise, after reset included. An ARBx counts as
+a fill word only when its bytes 1 and 0 are equal.
+
+Deletion
+   The write side writes every pcs_clk word, except that it deletes a fill word
+   (IDLE or ARBx) received between frames when its view of the level is 10 or
+   more and two fill words of the same gap have already been written. Every
+   gap therefore keeps two fill words. R_RDY, SOF, EOF, data words and
+   primitive sequences are never deleted.
+
+Insertion
+   When the read side's view of the level is 6 or less and the stream is
+   between frames (the last word read was not inside a frame), it does not read
+   in that slot. It hands the decoder an IDLE, marked inserted. In an open
+   circuit with back-to-back frames both ways, this insertion alone keeps the
+   level, and the transmitter is not needed for it. An inserted word never
+   counts as a received IDLE for the access fairness window. In repeat mode an
+   inserted IDLE takes the substitutions of a received one, so while the
+   engine arbitrates it is sent as ARB(A) (see Repeat substitutions).
+
+Errors
+   The read side never reads an empty buffer. At level 0 it inserts an IDLE
+   as above. Inside a frame it gives that word the code-violation flags, so
+   that the frame is bad, and sets IRQ_STATUS bit 4 (elastic error). A write
+   into a full buffer is dropped and sets bit 4 as well, through a flag held
+   for two pcs_clk cycles so that core_clk always samples it. Each side passes
+   an alive flag to the other, and a side in reset looks full to the writer and
+   empty to the reader. While the write side is in reset, the read side inserts
+   IDLEs without an elastic error.
+
+Why the two thresholds differ
+   Each side sees the other side's pointer late. The read pointer reaches the
+   write side after 2 to 3 pcs_clk periods (37.6 to 56.5 ns), and the read side
+   takes 2 to 3 words in that time. The write side's view of the level is
+   therefore up to about 3 words above the true level. The write pointer
+   reaches the read side after 2 to 3 core_clk periods (25.1 to 37.6 ns), which
+   is 1.3 to 2 word times, and the read side's view is up to about 2 words
+   below it. A write-side view of 10 and a read-side view of 6 both mean a true
+   level of about 8, half of the buffer. Between frames the level is held at
+   about 6 to 10 true entries.
+
+Margin
+   Nothing is deleted or inserted inside a frame. A receive clock 200 ppm off
+   the transmit word rate moves the level by 527 x 200 ppm = 0.105 word per
+   527-word frame. Held at 6 to 10, the level has about 6 entries to empty and
+   about 6 to full, far more than one frame can use. A slow receive clock is
+   corrected by insertion, which needs no fill word in the gap. A fast one is
+   corrected by deletion, and because every gap keeps two fill words, only the
+   third and later fill words of a gap can be deleted. With at least three fill
+   words between received frames the write side can delete one word per frame,
+   about ten times the drift, and the buffer neither runs empty nor overflows
+   while pcs_clk is within 200 ppm of nominal. With only two fill words between
+   frames a fast receive clock is not corrected.
+
+In repeat mode the word sent on ``ser_data`` is the word read from the buffer,
+or the inserted IDLE, four slots later, with the substitutions of the loop
+port state machine. The first four words sent after core reset are IDLE.
+
+
+Loop port state machine
+=======================
+
+The states are INITIALIZING, MONITORING, ARBITRATING, ARB_WON, OPEN, OPENED,
+XMITTED_CLOSE and RCVD_CLOSE, which STATUS reports as 0 to 7 in that order.
+
+After core reset the state is MONITORING with CONTROL.enable at 0 and no AL_PA.
+The engine is then not participating and repeats all words, with the one
+substitution for code violations given below. Setting
+CONTROL.enable starts loop initialization, and so do a write of 1 to
+CONTROL.init while enabled and a LIP received while enabled in any state but
+INITIALIZING. A write of 1 to CONTROL.init while disabled is ignored. Until
+initialization completes with an AL_PA, the engine stays non-participating and
+repeats.
+
+Repeat substitutions
+   In MONITORING and ARBITRATING the engine repeats the received words with the
+   substitutions below, A being its own AL_PA. A non-participating engine
+   makes only the last one.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 50 50
+
+      * - Received word
+        - Sent word
+      * - OPN(A, x) or OPN(A, A), participating
+        - IDLE, and the state becomes OPENED
+      * - ARB(A), participating
+        - IDLE. In ARBITRATING it is the win, elsewhere it changes no state
+      * - IDLE, or ARBz of lower priority (z > A, F0 included), in
+          ARBITRATING
+        - ARB(A)
+      * - code violation
+        - IDLE, because k = 1111 cannot be encoded
+
+   CLS, R_RDY, MRK and every other word are repeated unchanged. An OPN(A, x)
+   sets partner x. For OPN(A, A) the partner is unknown, and frames may be
+   received but none are sent.
+
+Arbitration
+   The engine enters ARBITRATING when the head command is ready (resolved, with
+   its payload complete, see Transmit path) and the access fairness window
+   allows it. With CONTROL.fairness at 1 it may arbitrate only while the window
+   is open. The window opens on a received IDLE that was not inserted, closes
+   whenever a circuit of either role ends, and is open after reset and after
+   each initialization. With CONTROL.fairness at 0 the engine may always
+   arbitrate. The head command's destination D becomes the circuit's partner.
+
+   A received ARB(A) enters ARB_WON, which lasts one step, and OPN(D, A) is
+   sent in the next step, which enters OPEN. An OPN(A, x) received while
+   arbitrating enters OPENED. Arbitration is then abandoned and starts again
+   after that circuit closes, once the fairness window allows it.
+
+In a circuit
+   In OPEN (opener) and OPENED (responder) the engine originates all the words
+   it transmits and repeats nothing. In each slot it sends the first of these
+   that applies: a word of the frame being sent, a SOF once six ordered sets
+   have been sent since the last EOF, OPN or CLS, an R_RDY under the credit
+   rules, and IDLE. It sends only frames of commands whose destination is the
+   partner, in OPENED only when the partner is known.
+
+   At each frame boundary the engine decides, in one core cycle and with that
+   cycle's credit count, to do one of three things:
+
+   * Send, when the head command is resolved with the partner as its
+     destination, its payload is complete, and the transmit credit is above 0,
+     counting an R_RDY received in that same cycle.
+   * Close, in OPEN only, when the command queue is empty or the head command
+     is resolved for another destination. The engine sends CLS and enters
+     XMITTED_CLOSE.
+   * Wait in every other case, which is a head command for the partner without
+     credit or with its payload still arriving, or a head command not yet
+     resolved. The engine sends IDLE or R_RDY and keeps the circuit.
+
+   In OPENED the engine never sends CLS first. It waits for the opener's CLS.
+
+Closing
+   A CLS received in OPEN or OPENED enters RCVD_CLOSE. Frames are still
+   received there and no R_RDY is sent. The frame being sent finishes, and the
+   engine then sends CLS and enters MONITORING. In XMITTED_CLOSE frames are
+   still received, none are sent and no R_RDY is sent. A CLS received in
+   XMITTED_CLOSE enters MONITORING and is neither answered nor repeated.
+
+Hand-over
+   A circuit that closes because the head command is for another destination
+   leaves that command at the head, and the engine arbitrates for it again,
+   subject to the fairness window.
+
+LIP
+   A LIP received while enabled, in any state but INITIALIZING, enters
+   INITIALIZING. A frame that the engine has started or committed to is sent
+   whole, the circuit is abandoned with its credit, and queued commands stay
+   queued and are sent after initialization. IRQ_STATUS bit 2 is set only by a
+   LIP that starts an initialization.
+
+Disable
+   Clearing CONTROL.enable takes effect at the next frame boundary. A frame
+   being sent finishes, a circuit is abandoned without a CLS, STATUS.loop_up,
+   participating and loop master are cleared, and the engine repeats every
+   word. Queued commands stay queued.
+
+
+Loop initialization
+===================
+
+Initialization is a simplified FC-AL sequence. The init frames, their payloads
+and the AL_PA bitmap are laid out in *Loop initialization frames*. Init frames
+are received into a 33-word flop buffer in ``loop_init``, changed there and sent
+again with a new CRC (store and forward). They do not use a credit buffer.
+
+1. Every port in INITIALIZING sends LIP(F7,F7), at least 12 of them, and goes
+   on until it receives LIP, which shows that the loop is closed. The LIP that
+   started its initialization counts as received. A port in INITIALIZING
+   ignores LIP, and CONTROL.init with a LIP in the same cycle starts one
+   initialization.
+2. The port then sends its own LISM frame (port name from PORT_NAME)
+   repeatedly, each after six IDLEs, and examines the LISM frames it
+   receives. One with a lower port name than its own is forwarded, and the
+   port stops sending its own after the current one. One with a higher port
+   name is discarded. A port that receives its own LISM back, before it has
+   seen a lower name, becomes loop master. Its own LISM returning after that
+   is discarded.
+3. From then on a port that is not master forwards each init frame after
+   updating it, from the step after the frame's EOF. Between init frames it
+   repeats received IDLEs and ARB(F0) and sends IDLE for any other word. A
+   frame whose EOF arrives while the port is still sending is dropped.
+4. The master sends LIFA, after six IDLEs, with a zero bitmap and waits for it
+   to return. It then builds LIPA, LIHA, LISA, LIRP (offset 0, all AL_PA bytes
+   FF) and LILP (the returned LIRP content) in turn from the frame returned in
+   its buffer, each after the previous one has returned, and sends IDLE
+   between them. When LILP returns it sends CLS.
+5. A port that is not master repeats the closing CLS one step after receiving
+   it and enters MONITORING. The master absorbs its returning CLS and enters
+   MONITORING.
+
+A received init frame is accepted on its CRC, its code word and its exact
+length. The header is not checked. A bad init frame is discarded and not
+forwarded. A port updates each frame it forwards or originates as follows.
+
+* LIFA is not changed (there is no fabric).
+* In LIPA the port claims its previous AL_PA if that bit is clear. The previous
+  AL_PA is the one held at the end of the last initialization, if there was one
+  and it was not 00.
+* In LIHA the port claims ALPA_CONFIG.hard_alpa if ALPA_CONFIG.hard is 1 and
+  that bit is clear. A hard_alpa that is not a valid AL_PA, or is 00, is never
+  claimed.
+* In LISA the port claims the lowest clear bit from bit 2 (AL_PA 01) to
+  bit 127 (AL_PA EF). AL_PA 00 belongs to a fabric and is never claimed.
+* A port claims in one frame at most. A port that has not claimed by the end of
+  LISA is non-participating (STATUS.participating at 0).
+* In LIRP a participating port increments the offset byte and writes its AL_PA
+  at the byte position given by the incremented offset. A port that finds an
+  offset of 127 or more, and a non-participating port, leave LIRP unchanged.
+* LILP is forwarded unchanged, and its content is kept as LOOP_MAP.
+
+At the end STATUS.loop_up is 1, IRQ_STATUS bit 0 is set, and the ALPA_MAP
+registers hold the LISA bitmap as it returned to this port or as this port
+forwarded it. STATUS keeps the previous own AL_PA until the new initialization
+ends, and then shows the new one, or 00 if nothing was claimed. Loop master,
+loop_up, participating and ALPA_MAP are cleared when an initialization starts,
+and LOOP_MAP reads 0 while initializing and until an LILP has been stored.
+
+There is no timer. A loop that never returns the frames leaves the engine in
+INITIALIZING, and you can clear CONTROL.enable to return it to repeating.
+
+
+Buffer-to-buffer credit
+=======================
+
+Login BB_Credit is 0. Credit is counted per circuit in both directions by
+``credit_control``. Both counts are cleared when the state machine enters
+MONITORING or INITIALIZING, so every circuit opens with both at 0, and both
+are kept through XMITTED_CLOSE and RCVD_CLOSE, because the partner may still
+send a frame on an R_RDY it holds after the engine's CLS has left.
+
+Transmit credit
+   Each R_RDY received in the circuit adds one. The engine takes one when it
+   commits to a frame at a frame boundary, which is at or a few slots before
+   the frame's SOF. An R_RDY received in the cycle of that commitment leaves
+   the count unchanged and is the credit for that frame, and the send decision
+   of that cycle counts it.
+
+Receive credit
+   The engine tracks promised, the R_RDYs sent in this circuit less the frames
+   that opened a buffer in it. In OPEN or OPENED it sends an R_RDY whenever the
+   free receive buffers exceed promised. Free counts only buffers that are
+   actually empty. A buffer that holds a frame from an earlier circuit is full
+   until it is released, and a released buffer becomes free once the last beat
+   of the releasing request has been transferred. At an open the engine
+   therefore sends one R_RDY for each free buffer, up to 3, and then one for
+   each buffer freed.
+
+   Every SOF received with promised above 0 opens a buffer and takes one from
+   promised, whether the frame turns out good or bad. A bad frame frees its
+   buffer at once, which earns a new R_RDY. A SOF received with promised at 0
+   starts a bad frame (no credit) and changes no count.
+
+``credit_control`` checks both counts against shadow counts in assertions, and
+the testbench checks them against shadow models built from the words on the
+ports.
+
+
+Transmit path
+=============
+
+Commands are accepted on ``txp_cmd`` into a 4-entry queue, and a command keeps
+its entry until its completion has been loaded into the ``txp_done`` register.
+Payload beats go into a 256-beat ring, the 512-word transmit frame buffer in
+two banks. The framer reads the ring through a 16-word (8-beat) prefetch buffer
+in flops, and each ring beat is freed as soon as the prefetch has read it.
+
+The framer resolves the next command while the frame before it is still being
+sent. To resolve it, the exchange engine reads the exchange entry through the
+cache and the destination's login entry. The fields of the sent header are
+listed in *Frames*. The entry is updated in the same step that resolves the
+header, so before the SOF is sent:
+
+* entry.seq_cnt is incremented, or set to 0 if F_CTL bit 19 is 1.
+* entry.rel_offset is increased by 4 x words if R_CTL is 01 (solicited data).
+
+The framer shows the head command to the loop port with three levels:
+``tx_frame_pending`` (the queue is not empty), ``tx_frame_resolved`` (the
+header is resolved, and ``tx_frame_dest_al_pa`` is valid from then on) and
+``tx_frame_ready`` (resolved and payload complete). ``tx_frame_ready`` may rise
+while the previous frame is still being sent.
+
+A command whose exchange entry or login entry is not valid is never shown as
+resolved. Once its payload is complete and no frame is being sent, its payload
+is dropped from the ring, nothing is updated, and its completion has status 1.
+Completion status 0 is given only after the frame's EOF has left on
+``ser_data``, that is, has been transferred with ``ser_ready`` high. Each word
+in the transmit word queue of ``tx_word_select`` carries an EOF flag for this,
+and ``tx_framer`` counts the frames whose EOF has not yet left. Completions and
+frames go out in command order.
+
+Host response
+   Line rate assumes the host response given in *Transmit payload channels*,
+   with the next beat within 20 core cycles of the rise of
+   ``txp_data_ready``. The ring holds one full payload, so the last beat of frame k+1 can be
+   written only after the last beat of frame k has left the ring. Counting
+   slots from the SOF of frame k, its payload is sent in slots 7 to 518 and
+   the SOF of frame k+1 is due in slot 527. Without the prefetch the last ring
+   address would be freed 9 word times (13.5 core cycles) before that SOF. The
+   prefetch reads it 16 word times earlier, which gives 25 word times, or 37.5
+   core cycles. The ring-ready flag, the payload-complete and frame-ready flags
+   and the send decision take about 5 of them, which leaves about 30 core
+   cycles for the host's last beat. The 20-cycle response leaves about 10 core
+   cycles of margin. A late last beat delays the SOF, and the circuit waits
+   rather than closing.
+
+
+Receive path and exchange updates
+=================================
+
+In OPEN, OPENED, XMITTED_CLOSE and RCVD_CLOSE the engine receives the frames
+addressed to it into free credit buffers, lowest free index first. Whether a
+frame is received is decided at its SOF, and a frame in progress finishes
+under its own rules whatever the state does. The headers are held in flops,
+one set for each buffer.
+
+The bad-frame rules are given in *Frames*. A frame is judged bad on its D_ID
+at header word 0, on its length at the 520th data word (too long), on its CRC
+and length at the EOF (too short), and on any other ordered set at once.
+
+Each credit buffer moves through free, receiving, queued (waiting for its
+notice) and held. Frames are handled one at a time in order of reception. At a
+good EOF the header goes to the exchange engine, and the notice is raised when
+the engine answers.
+
+* Exchange e is OX_ID[6:0] if OX_ID[15:7] is 0 and entry e is valid.
+  Otherwise status bit 0 is set.
+* For a known exchange, if entry.rx_id is FFFF it takes the frame's RX_ID, and
+  otherwise a different RX_ID sets status bit 1. A SEQ_CNT different from
+  entry.seq_cnt sets status bit 2. With R_CTL at 01, a PARAMETER different from
+  entry.rel_offset sets status bit 3.
+* entry.seq_cnt then becomes SEQ_CNT + 1, or 0 if F_CTL bit 19 is 1, and for
+  R_CTL at 01 entry.rel_offset becomes PARAMETER + 4 x payload words, modulo
+  2^24.
+* These updates are made whatever the status, for a known exchange only, and
+  the notice is issued after them. COUNT_RX_FRAMES and IRQ_STATUS bit 3 are
+  updated when the notice is raised.
+
+Receive read
+   A read request takes 4 core cycles from the accepting edge to the first beat
+   on ``rxp_data``, against a limit of 5.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 10 90
+
+      * - Edge
+        - Action
+      * - 0
+        - The request is accepted and the read address register loads.
+      * - 1
+        - Both banks of the chosen buffer sample the address. The path from
+          the address register to the addr1 pins is a full cycle of up to
+          about 2.5 mm, since seven of the eight addr1 pins sit on the
+          macro's outer edge.
+      * - 2
+        - The capture register beside each bank takes dout1, which arrived
+          after the falling edge, so only half a cycle of wire is spent near
+          the bank.
+      * - 3
+        - The buffer select register near the west edge takes one of the
+          three buffers.
+      * - 4
+        - The port register drives the first beat on ``rxp_data``.
+
+   The fifth cycle is left to the floorplan. A 4-entry queue behind the port
+   register holds the beats in flight while ``rxp_data_ready`` is low. The
+   streaming, stall and release rules are given in *Read requests and data*
+   and *Release*.
+
+
+Exchange table, login context and cache
+=======================================
+
+The exchange table and the login context hold 128 entries of 64 bits each,
+laid out as in *Exchange and login windows*.
+
+The active-exchange cache holds EXCHANGE_CACHE_ENTRIES entries (32 by default,
+16 to 48 allowed), fully associative on the exchange index. Each entry holds
+the 64-bit exchange entry, a valid bit and a dirty bit. A miss fetches the entry
+with two table reads and installs it. The victim is chosen round-robin, and a
+dirty victim is first written back with two table writes. The engine makes all
+its updates (see Transmit path and Receive path) in the cache.
+
+The exchange engine serves one request at a time, and finishes each one,
+lookup, write-back, fetch, login read and update included, before it starts
+the next. Its requests are the receive updates, the transmit resolves and the
+register window accesses, and the order in which it takes them is given in
+*Ordering and contention*. A window access to a cached exchange entry reads or
+writes the cache entry, and a write marks it dirty. A window access that misses,
+and every login window access, reads or writes the table and never allocates a
+cache entry. Because only one request is in progress, a register access never
+meets a fetch or eviction of its entry, and an entry is never busy when a
+request looks it up.
+
+``table_access`` is the only path to both tables, and the exchange engine is
+its only client. It serves one command at a time, all reads or all writes, one
+word per cycle with the low word first. The two words of an entry are written in consecutive cycles and read in
+consecutive cycles, with no other access between them.
+
+The 64-bit holding register of the low word and the capture register of a
+low-word read sit in ``reg_file``. Their rules are given in *Exchange and login
+windows*.
+
+Note that a core reset empties the cache without writing dirty entries back,
+so the table then holds each exchange as it was last written to the table. An
+entry whose two-word write was cut by the reset is lost as well. You rewrite
+the tables after a core reset.
+
+
+Where requests meet
+===================
+
+The outcomes that the host and the link partner see are listed in *Ordering
+and contention*, and the credit outcomes in Buffer-to-buffer credit. Inside
+the block these rules hold as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A bad frame and a host release in one cycle
+     - Both buffers are freed. The second freed pulse to ``credit_control``
+       follows one cycle later.
+   * - A no-credit SOF inside a frame, which ends that frame as bad
+     - COUNT_BAD_FRAMES counts both frames.
+   * - A frame start and the change in the free count
+     - The free count may follow a frame start one cycle late, so no R_RDY is
+       owed in the cycle after a frame start.
+   * - The start of the next frame and the EOF of the frame before it
+     - The framer may load the next frame in the cycle in which the link
+       sends the EOF. An assertion checks that ``tx_frame_start`` never comes
+       before that EOF has been popped.
+
+
+Clocks, crossings and resets
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Frequency
+     - Period
+   * - core_clk
+     - 79.6875 MHz
+     - 12.549 ns
+   * - pcs_clk
+     - 53.125 MHz
+     - 18.823 ns
+   * - reg_clk
+     - 66 MHz
+     - 15.151 ns
+
+pcs_clk and reg_clk are asynchronous to core_clk. Their sources are given in
+*fcal_port integration notes*. There are three crossings: the elasticity buffer
+(pcs_clk to core_clk), the register port handshake (reg_clk to core_clk and
+back), and the single bits that cross on their own through ``sync_bit``, which
+are the elasticity buffer's alive and overflow flags and the interrupt level
+behind ``reg_irq``. The three resets are crossings too. Each of them is a
+listed scheme in the sign-off configuration and is bounded by a
+``set_max_delay``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` in
+its own domain. A reset of one domain also resets the other side's half of
+every crossing it touches. Its synchronized copy is asserted in the other
+domain on that domain's clock edge, so that no flop there changes near its
+clock edge, and is released through that domain's synchronizer. A
+``reset_sync`` asserts the copy at the third edge of its clock after the other
+domain's reset falls. It releases its own domain at the fourth edge after its
+raw reset rises, because its synchronizer of the other domain's reset starts
+asserted and the release takes two more stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Everything on core_clk is reset. The loop port state machine returns to
+       MONITORING and is not participating. CONTROL and all registers return
+       to their reset values, and the queues, buffers and cache are emptied. The
+       table contents are kept, except as noted in Exchange table, login
+       context and cache. The pcs side of the elasticity buffer and the reg
+       side of the handshake are reset too. ``ser_valid`` is 0 during the
+       reset and 1 from the first edge after it.
+   * - pcs_rst_n alone
+     - The receive word interface and both halves of the elasticity buffer are
+       reset. Words keep flowing to the decoder, one per slot, and the core
+       side sees inserted IDLE words, without an elastic error, until words
+       flow again. A frame being received is bad (IRQ_STATUS bit 1). Other core
+       state is kept.
+   * - reg_rst_n alone
+     - Both halves of the register port handshake are reset, and the registers
+       and tables keep their contents. A window access that the exchange
+       engine has accepted completes in the tables, and its response is
+       dropped. The held address and data registers of the handshake have no
+       reset and hold their value until the core half is idle, so a reset never
+       makes the core write a wrong address. ``reg_ack`` is low during and
+       after the reset until a new request.
+   * - Together
+     - Each domain is reset by its own reset and by the copies of the resets
+       that share a crossing with it. The resets may be released in any
+       order. A crossing leaves reset when both of its halves have been
+       released.
+   * - test_mode at 1
+     - Each ``reset_sync`` passes its raw reset port straight through, and the
+       other domain's reset is not applied.
+
+No port accepts a transfer while the logic behind it is in reset. During a core
+reset all ready outputs and ``reg_ack`` are low and no valid output is raised,
+until the reset has ended and the core is out of reset. During a register reset
+``reg_ack`` is low, and during a pcs reset the received words are not taken.
+After each reset ends, the first access (a register request, a ``txp_cmd`` or
+an ``rxp_req``) may come in the first cycle after the reset port is released.
+It is held, as the channel rules require, until the synchronized reset has been
+released, and is then served normally. A register request taken while the core
+half is still in reset is served once it comes out, and a ``reg_req`` that is
+high when ``reg_rst_n`` rises is served.
+
+Minimum reset length
+   Each reset must be asserted for at least 10 cycles of the slowest clock
+   (pcs_clk), 190 ns, and the testbench uses exactly 190 ns in its
+   minimum-length runs. The reset's own domain is reset at once, since the
+   assertion is asynchronous. A synchronized copy in another domain is asserted
+   at most 3 of that domain's cycles later, which is 37.6 ns on core_clk,
+   45.5 ns on reg_clk and 56.5 ns on pcs_clk. 190 ns is 15 core_clk, 12 reg_clk
+   and 10 pcs_clk cycles, so each half of each crossing is held in reset for at
+   least 7 cycles of its clock before the raw reset can be released. The
+   pipelines and handshakes that a reset must clear have asynchronous resets on
+   their control flops. They are clear as soon as the reset, or its copy, is
+   asserted, and do not need to drain. All three clocks must run while a reset
+   is asserted, because the copies are asserted on clock edges.
+
+
+Modes, scan and constraints
+===========================
+
+The block has two modes, ``func`` and ``shift``. In shift every clock port
+runs at 20 MHz (50 ns).
+
+Full scan uses eight chains, each in one clock domain, so no lockup latches are
+needed. While ``test_mode`` is high each ``reset_sync`` passes its raw reset
+port through. Shifting then cannot assert a reset, and the tester controls the
+resets. No chain ends on a synchronizer's first stage, so that the first stage
+drives nothing but the second stage and keeps its settling time. The core
+domain takes six chains, and pcs_clk and reg_clk take one each.
+
+Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with
+the test enable driven from ``scan_en``. It covers the receive header
+registers and last-word register, the read output queue, the transmit request,
+response, staging, output and prefetch registers, the loop initialization
+buffer, the exchange cache, the register file and the elasticity buffer
+storage. Registers that drive a top-level port and the macro clocks are not
+gated.
+
+Constraints are written by mode and arranged by clock and interface. Setup
+uncertainty is 3% of each clock's period and hold uncertainty is 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 22 22
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - func
+     - 12.549 ns
+     - 0.377 ns
+     - 0.05 ns
+   * - pcs_clk
+     - func
+     - 18.823 ns
+     - 0.565 ns
+     - 0.05 ns
+   * - reg_clk
+     - func
+     - 15.151 ns
+     - 0.455 ns
+     - 0.05 ns
+   * - every clock port
+     - shift
+     - 50 ns
+     - 1.5 ns
+     - 0.05 ns
+
+Port budgets are set by prefix, as a share of the period of the port's own
+clock, and counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Outside delay in func
+   * - ``pcs_*``
+     - pcs_clk
+     - 45%
+     - 45%
+     - 8.470 ns
+   * - ``ser_*``
+     - core_clk
+     - 45%
+     - 45%
+     - 5.647 ns
+   * - ``rxp_*``, ``txp_*``
+     - core_clk
+     - 40%
+     - 40%
+     - 5.020 ns
+   * - ``reg_*``
+     - reg_clk
+     - 50%
+     - 50%
+     - 7.576 ns
+   * - ``scan_*``, ``test_mode``, ``core_*``
+     - core_clk
+     - 50%
+     - 50%
+     - 6.275 ns
+
+In shift mode every port, the functional interfaces included, is held to 50% of
+the 50 ns shift period, which is at least as strict as any functional share.
+Every port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF.
+
+The resets and all crossings between the three clocks are bounded by
+``set_max_delay -ignore_clock_latency`` together with ``set_false_path -hold``,
+each with its reason written above it. Clock groups and full false paths are
+not used, because they would remove the bound. Case analysis holds
+``scan_en`` and ``test_mode`` at 0 in func and at 1 in shift. Timing uses 5%
+early and late derates on cells and nets, and 10% on the macros, whose view is
+typical only.
+
+
+Floorplan
+=========
+
+Outline
+   Utilization counts standard cells, taps and macros over the core area, as
+   the flow and the sign-off command count it. The ten macros take
+   10 x 479.78 x 397.5 um = 1.907 mm2. About 0.40 mm2 of standard cells and
+   about 0.05 mm2 of taps are planned. At the starting utilization of 45%
+   these 2.357 mm2 need a core of about 5.24 mm2. At the aspect ratio of
+   1.5:1 this is 2,800 um by 1,870 um. The figure is recomputed from the first
+   synthesis and fixed at RTL freeze.
+
+Macros
+   The macros stand in two rows of five, along the north and south core edges,
+   each row about 40 um in from the edge because pins sit on all four macro
+   edges. The outer strip holds rows and taps, and it is where the write data,
+   the read addresses and the buffer of each macro's clk0 pin are placed. Each
+   macro turns its dout1 edge (the top edge in its own frame) to the middle
+   band, so the north row is mirrored. The receive banks take the west and
+   centre positions, and the transmit banks, the exchange table and the login
+   context the east positions, so that host reads cross three macro pitches at
+   most. Five macros and four channels of about 70 um take 2,679 um of the
+   2,800 um width. The channels carry soft blockages so that the placer does
+   not fill their mouths.
+
+Middle band
+   The logic sits in the band between the rows, about 995 um tall (1,870 um
+   less two rows of 397.5 um, each 40 um in). It is placed near its macros and
+   ports rather than spread across the band.
+
+Pins
+   .. list-table::
+      :header-rows: 1
+      :widths: 14 58 28
+
+      * - Edge
+        - Ports
+        - Placement
+      * - East
+        - ``pcs_*`` (with ``pcs_clk``, ``pcs_rst_n``), ``ser_*``
+        - within the middle band's height
+      * - West
+        - ``rxp_*``, ``txp_*``, ``reg_*`` (with ``reg_clk``, ``reg_rst_n``)
+        - within the middle band's height
+      * - South
+        - ``core_clk``, ``core_rst_n``
+        - at the south mouth of the macro channel nearest the centre, never
+          under a macro
+      * - South
+        - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+        - beside the core clock pins
+
+   The west edge carries 421 pins, the east edge 77 and the south edge 20.
+   The two channels beside the centre macro are equally near the centre, and
+   the clock pins take the western one (between the second and third columns),
+   which is nearer the six receive banks.
+
+Routing and power
+   Signals route on met1 to met4. The power grid has met1 rails, met4 straps,
+   and met5 straps for power only, 1.6 um wide at a 27.2 um pitch (the chip
+   grid's pitch), joined to each macro's met4 ring. Static IR drop must stay
+   within 3% of the slow corner's 1.60 V (48 mV) on each rail, with 6 mW
+   (3.75 mA) per macro.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the south mouth of the channel west of the centre
+macro. A clock buffer at the pin drives a trunk straight up that channel on
+met4 to the middle of the band. Branches run east and west along the band on
+met3 and turn up or down the macro channels on met4. The clock gates are placed
+with their registers and drive the leaves. The buffer of each macro's clk0 pin
+sits in the outer strip. The farthest sinks are the gated flops at the band's
+north-east corner and the clk0 pin of the north-east macro, about 3.1 mm and
+3.0 mm of Manhattan wire from the pin.
+
+The insertion delay is counted from the ``core_clk`` port to each flop and
+each macro clock pin. It must stay within 3.5 ns at the slow corner with the 5%
+derate. The table gives the budget of the path to the farthest gated flop. Each
+delay is read from the cell_rise and cell_fall tables of
+``sky130_fd_sc_hd__ss_100C_1v60`` for the stage's input slew and its lumped load
+(wire and pin capacitance), the larger of rise and fall, plus the Elmore delay
+of the wire, with the platform's met3 and met4 RC (0.157 ohm/um on both,
+0.215 fF/um on met3, 0.148 fF/um on met4). The port is driven by a buf_4,
+which gives 0.07 ns of slew at the pin. Each branch net also carries about
+150 um of side wire and two more buffer inputs. The figures are estimates made
+from the Liberty tables before the first tree is built. The project's
+insertion-delay script measures the built tree from the port after each clock
+tree run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 24 10 10 12
+
+   * - Stage
+     - Cell
+     - Wire and load
+     - Slew out (ns)
+     - Delay (ns)
+     - Total (ns)
+   * - Port buffer and trunk up the channel
+     - clkbuf_16
+     - 935 um met4, 153 fF
+     - 0.26
+     - 0.41
+     - 0.41
+   * - Branch 1, band centre eastwards
+     - clkbuf_16
+     - 700 um met3, 173 fF
+     - 0.28
+     - 0.52
+     - 0.92
+   * - Branch 2, eastwards
+     - clkbuf_16
+     - 700 um met3, 173 fF
+     - 0.28
+     - 0.53
+     - 1.45
+   * - Branch 3, eastwards to the corner
+     - clkbuf_16
+     - 500 um met3, 130 fF
+     - 0.22
+     - 0.49
+     - 1.94
+   * - Branch 4, northwards to the gates
+     - clkbuf_16
+     - 470 um met4, 82 fF
+     - 0.16
+     - 0.41
+     - 2.35
+   * - Clock gate
+     - sdlclkp_4
+     - 40 um, two leaves, 17 fF
+     - 0.12
+     - 0.39
+     - 2.74
+   * - Leaf, 16 scan flops
+     - clkbuf_8
+     - 100 um, 59 fF
+     - 0.18
+     - 0.36
+     - 3.10
+
+The delays include the 5% derate. The farthest gated flop is reached in about
+3.10 ns, which leaves about 0.40 ns of margin against 3.5 ns. The clk0 path of
+the north-east macro has no clock gate (branch 3 up to the band edge and
+branch 4 up the channel, then a clkbuf_8 in the outer strip) and is reached in
+about 2.57 ns. Balancing the macro pins with the flops delays them without
+raising the maximum.
+
+Two rules follow from the budget. A clock gate must drive its leaves directly,
+because a gate that needs a buffer level of its own costs about 0.35 ns and
+uses most of the margin. A clkbuf_8 leaf drives 16 flops at most, because 24
+flops with 150 um of wire give a clock-pin slew of about 0.16 ns at the typical
+corner, above the sign-off limit of 150 ps. A clock tree that misses the
+3.5 ns target is redesigned rather than accepted.
