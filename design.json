@@ -74,7 +74,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=init",
+   "+test=arbitration",
+   "+test=credit",
+   "+test=exchange",
+   "+test=errors",
+   "+test=repeat_fast",
+   "+test=repeat_slow",
+   "+test=open_slow",
+   "+test=tables",
+   "+test=resets",
+   "+test=registers"
   ]
  },
  "spec": "doc/plan.rst",

@@ -50,6 +50,7 @@ module exchange_cache #(
     end
   end
 
+  // hold the selection and the victim pointer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       select <= '0;
