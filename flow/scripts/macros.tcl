@@ -1,6 +1,4 @@
 # SRAM macro set-up
-#
-# Usage: tclsh flow/scripts/macros.tcl KIT_FOLDER OUT_FOLDER SHAPE...
 
 lassign $argv kit out
 set shapes [lrange $argv 2 end]

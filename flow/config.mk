@@ -1,0 +1,94 @@
+# fcal_port on sky130hd
+
+export DESIGN_NAME = fcal_port
+export DESIGN_NICKNAME = fcal_port
+export PLATFORM = sky130hd
+
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 4
+
+export WORK_HOME = build/flow
+FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+calc = $(shell awk 'BEGIN { print $(1) }')
+
+# Sources
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+export VERILOG_FILES := $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/sdc/func.sdc
+
+# SRAM macros
+# Run-time copies made by flow/scripts/macros.tcl from the kit.
+KIT_DIR = $(WORK_HOME)/kit
+export FLOW_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach macro,$(FLOW_MACROS),$(KIT_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FLOW_MACROS),$(KIT_DIR)/$(macro).lib)
+
+# Corners
+# The SRAM has only a typical view, which both corners read.
+LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 0.05
+
+# Synthesis
+# On sky130hd the area script is the one that maps for delay, and the stock
+# adder map and synth's own ABC pass give slower logic at this size.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12549
+
+# Floorplan
+# The core holds 45% of cells, taps and macros at 1.5:1. Ten macros of
+# 479.78 x 397.5 um take 1.907 mm2. The synthesis with 48 cache entries and
+# scan flops (runs/place_2) gives 0.380 mm2 of cells, and taps take 1.03% of
+# the core, so the core is 2.287 / (0.45 - 0.0103) = 5.200 mm2, which is
+# 1.862 mm tall and 2.793 mm wide. The die margin is 1.5 times wider at the
+# sides than at the top and bottom, so that the die keeps the same aspect.
+CORE_HEIGHT := 1862
+CORE_WIDTH := $(call calc,1.5 * $(CORE_HEIGHT))
+MARGIN_Y := 20
+MARGIN_X := $(call calc,1.5 * $(MARGIN_Y))
+export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) $(call calc,$(MARGIN_X) + $(CORE_WIDTH)) $(call calc,$(MARGIN_Y) + $(CORE_HEIGHT))
+export DIE_AREA := 0 0 $(call calc,2 * $(MARGIN_X) + $(CORE_WIDTH)) $(call calc,2 * $(MARGIN_Y) + $(CORE_HEIGHT))
+export FLOORPLAN_UTILIZATION = 45
+
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export MACRO_EDGE_GAP = 40
+export MACRO_CHANNEL = 70
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# Placement
+# Routability-driven placement reads the global route's layer adjustments and
+# inflates cells on a flat block with SRAMs, so it is off. The soft blockages
+# over the channels keep their mouths free instead.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/padding.tcl
+
+# Clock tree
+export PRE_CTS_TCL = flow/scripts/padding.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
+
+# Stage inputs that ORFS does not track
+# A change to this file restarts the flow from synthesis.
+$(FLOW_RESULTS)/clock_period.txt: flow/config.mk flow/sdc/common.sdc flow/sdc/func.sdc
+$(FLOW_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl
+$(FLOW_RESULTS)/3_2_place_iop.odb: flow/scripts/pins.tcl
+$(FLOW_RESULTS)/3_5_place_dp.odb: flow/scripts/padding.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: flow/scripts/padding.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl flow/scripts/padding.tcl

@@ -1,0 +1,72 @@
+# Layout picture
+
+# Draw the placed design as an SVG: cell density in 10 um bins without taps,
+# SRAMs with their dout1 edge, blockages and pins. ImageMagick turns it into the PNG.
+read_db $::env(IMAGE_ODB)
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set width [expr {[$die dx] / $um}]
+set height [expr {[$die dy] / $um}]
+set scale [expr {1200.0 / $width}]
+set bin 10.0
+
+proc y_of {y} {
+    upvar height height scale scale
+    return [format %.1f [expr {($height - $y) * $scale}]]
+}
+
+# Sum the cell area in each bin
+set density [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    set box [$inst getBBox]
+    set column [expr {int(([$box xMin] + [$box xMax]) / 2 / $um / $bin)}]
+    set row [expr {int(([$box yMin] + [$box yMax]) / 2 / $um / $bin)}]
+    dict incr density "$column,$row" [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+set channel [open $::env(IMAGE_SVG) w]
+puts $channel "<svg xmlns='http://www.w3.org/2000/svg' width='1200' height='[expr {int($height * $scale)}]'>"
+puts $channel "<rect width='100%' height='100%' fill='#ffffff' stroke='#000000'/>"
+
+# Cells, darker where denser
+set full [expr {$bin * $bin * $um * $um}]
+dict for {key area} $density {
+    lassign [split $key ,] column row
+    set share [expr {min(1.0, $area / $full)}]
+    set shade [expr {int(235 - 200 * $share)}]
+    set x [format %.1f [expr {$column * $bin * $scale}]]
+    set y [y_of [expr {($row + 1) * $bin}]]
+    set size [format %.2f [expr {$bin * $scale}]]
+    puts $channel "<rect x='$x' y='$y' width='$size' height='$size' fill='rgb($shade,$shade,255)'/>"
+}
+
+# Blockages and SRAMs
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts $channel "<rect x='[format %.1f [expr {[$box xMin] / $um * $scale}]]' y='[y_of [expr {[$box yMax] / $um}]]' width='[format %.1f [expr {[$box getDX] / $um * $scale}]]' height='[format %.1f [expr {[$box getDY] / $um * $scale}]]' fill='none' stroke='#40a040' stroke-dasharray='4,3'/>"
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / $um * $scale}]
+    set y [y_of [expr {[$box yMax] / $um}]]
+    puts $channel "<rect x='[format %.1f $x]' y='$y' width='[format %.1f [expr {[$box getDX] / $um * $scale}]]' height='[format %.1f [expr {[$box getDY] / $um * $scale}]]' fill='#e8b0b0' stroke='#a02020'/>"
+    # Mark the dout1 edge
+    set edge [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax]}]
+    puts $channel "<line x1='[format %.1f $x]' y1='[y_of [expr {$edge / $um}]]' x2='[format %.1f [expr {[$box xMax] / $um * $scale}]]' y2='[y_of [expr {$edge / $um}]]' stroke='#a02020' stroke-width='3'/>"
+}
+
+# Pins
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set color [expr {[string match *clk [$bterm getName]] ? "#d00000" : "#202020"}]
+        puts $channel "<circle cx='[format %.1f [expr {([$box xMin] + [$box xMax]) / 2 / $um * $scale}]]' cy='[y_of [expr {([$box yMin] + [$box yMax]) / 2 / $um}]]' r='1.5' fill='$color'/>"
+    }
+}
+puts $channel "</svg>"
+close $channel
+puts "layout_image: $::env(IMAGE_SVG), [dict size $density] bins of cells"
