@@ -8,11 +8,14 @@ FLOW_RESULTS = build/flow/results/sky130hd/fcal_port/base
 KIT = build/flow/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
+.DEFAULT_GOAL := all
+
 LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib
 
-.PHONY: synth floorplan place early check-floorplan check-withdrawn place-timing place-image
+.PHONY: synth floorplan place early check-floorplan check-withdrawn place-timing place-image \
+    all function place-global early-global check-floorplan-global ci
 
 # SRAM views
 $(KIT)/$(SRAM).lef $(KIT)/$(SRAM).lib &: flow/scripts/macros.tcl flow/withdrawn_macros.txt
@@ -67,3 +70,34 @@ check-withdrawn: synth
 	grep "FAIL, 1 instances of withdrawn shapes" build/flow/check_withdrawn_bad.log
 	@echo "check-withdrawn: the bad netlist failed, as it must"
 	tclsh scripts/check_withdrawn.tcl $(FLOW_RESULTS)/1_2_yosys.v
+
+# Everything that the flow builds so far, with its checks
+all: function check-withdrawn place early check-floorplan
+
+# Function checks of the RTL and bench
+function:
+	signoff run signoff/fcal_port.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Flow through global placement, as CI runs it
+GLOBAL_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place-global: floorplan
+	$(ORFS) $(GLOBAL_PLACED)
+
+early-global: place-global
+	signoff run signoff/fcal_port.toml --early $(GLOBAL_PLACED) --out build/signoff_global_early
+
+check-floorplan-global: place-global
+	@if CHECK_PLACED=3_3_place_gp CHECK_CONFIG=tests/cases/floorplan_met5.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_met5.log; then \
+	    echo "check-floorplan: the met5 signal setting passed"; exit 1; \
+	fi
+	grep "FAIL: signals route up to met4" build/flow/check_floorplan_met5.log
+	@echo "check-floorplan: the met5 signal setting failed, as it must"
+	CHECK_PLACED=3_3_place_gp CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+# Protocol models, outside CI
+include model/model.mk

@@ -73,6 +73,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/padding.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/scripts/connect_supplies.tcl
 
 # Clock tree
 export PRE_CTS_TCL = flow/scripts/padding.tcl

@@ -59,12 +59,47 @@ odb::dbDatabase_destroy $floorplan
 # The placed design
 read_liberty $::env(CHECK_LIBERTY)
 foreach lib $::env(CHECK_MACRO_LIBERTY) { read_liberty $lib }
-read_db $results/3_place.odb
-read_sdc $results/3_place.sdc
+# CI stops after global placement, so the stage can be chosen.
+set placed [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "3_place"}]
+set placed_sdc [expr {$placed eq "3_place" ? "3_place" : "2_floorplan"}]
+read_db $results/$placed.odb
+read_sdc $results/$placed_sdc.sdc
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-puts "check_floorplan: [$block getName] from $results/3_place.odb"
+puts "check_floorplan: [$block getName] from $results/$placed.odb"
+
+# Macro legality
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    check {[$inst isPlaced] && [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "[$inst getName] placed inside the core"
+    set origin [$inst getOrigin]
+    check {[lindex $origin 0] % $manufacturing_grid == 0 && [lindex $origin 1] % $manufacturing_grid == 0} "[$inst getName] on the manufacturing grid"
+}
+set overlaps 0
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [[lindex $macros $i] getBBox]
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} { incr overlaps }
+    }
+}
+check {$overlaps == 0} "$overlaps overlapping macro pairs"
+
+# Supply connections
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+check {$unconnected == 0} "$unconnected supply pins on no net"
 
 # Macro rows and orientation
 set south {}

@@ -30,9 +30,9 @@ mkdir -p build/ci
 # Run function checks and the flow
 step function make function
 step withdrawn make check-withdrawn
-step flow make place-ci
-step early make early
-step floorplan make check-floorplan
+step flow make place-global
+step early make early-global
+step floorplan make check-floorplan-global
 
 echo "ci: total $(( $(date +%s) - start )) s"
 [ -z "$failures" ] || echo "ci: failed:$failures"
