@@ -16,7 +16,8 @@ Running the models
 result with ``cc -O2 -mcx16``, runs it with a time-out of 300 s and fails when
 a model reports an error, does not print ``No error found``, crashes or runs
 out of time. The runs print their progress, and the full output is kept in
-``build/model/loop_circuit.log`` and ``build/model/exchange_cache.log``.
+``build/model/loop_circuit.log``, ``build/model/loop_circuit_wide.log`` and
+``build/model/exchange_cache.log``.
 ``make model`` is not part of CI.
 
 ``make model-faults`` checks that the models can fail. For each fault switch it
@@ -25,7 +26,7 @@ copies the model into ``build/model/faults/`` with that one switch set to
 switch must cause. The switches are constants at the top of each model and are
 ``false`` in the committed models.
 
-Deadlock detection is off in both runs (``--deadlock-detection off``), because
+Deadlock detection is off in every run (``--deadlock-detection off``), because
 a finished model stutters. Progress is checked instead with rumur's
 ``liveness`` properties: from every reachable state, a state in which all the
 work is done must be reachable.
@@ -42,7 +43,7 @@ IDLE, ARB(x), OPN(y,x), CLS, R_RDY and FRAME, and a frame (SOF to EOF) is one
 word that carries its destination, its source and a sequence number.
 
 Each link is a FIFO of at most two words. Fill words (IDLE and ARB) form a
-stream: the last fill word on a link stays there as the word that is repeated,
+stream. The last fill word on a link stays there as the word that is repeated,
 a new fill word replaces a fill word at the tail, and a fill word is deleted
 when the link is full, as an elasticity buffer may do. Other words are never
 lost or reordered.
@@ -108,6 +109,12 @@ Size
      - 1
      - receive buffers of partner 1 (partner 2 has one)
 
+``make model`` also checks a second size, ``loop_circuit_wide``, in which
+partner 1 has two buffers and no frames of its own (``PARTNER_BUFFERS`` = 2,
+``PARTNER_FRAMES`` = 0). Only with two partner buffers can an R_RDY arrive in
+the cycle of a SOF while the engine already holds credit, so that the R_RDY is
+not the credit for that SOF.
+
 Every run starts with all receive buffers full, as a previous circuit may leave
 them. Because the host can release a buffer before anything else happens, these
 starts also cover every start with fewer full buffers. The start states cover 1
@@ -128,12 +135,15 @@ Properties
        promised above 0 and a free buffer (``frame arrived without credit``,
        ``frame arrived with no free buffer``). The invariants ``promised never
        exceeds free buffers`` and ``transmit credit never exceeds the partner's
-       buffers`` hold in every state.
+       buffers`` hold in every state, and in OPEN and OPENED the credit count
+       equals a shadow count of R_RDYs received less frames sent (``transmit
+       credit matches R_RDYs received less frames sent``).
    * - data and order
-     - Each engine frame reaches the port it was sent to exactly once and after
-       every earlier frame (``engine frame duplicated or misdelivered``,
-       ``engine frame overtook an earlier one``). Partner frames reach the
-       engine in order.
+     - No queued command is passed over (``every command ahead of the head has
+       been sent``). Each engine frame reaches the port it was sent to exactly
+       once and after every earlier frame (``engine frame duplicated or
+       misdelivered``, ``engine frame overtook an earlier one``). Partner frames
+       reach the engine in order.
    * - no deadlock, circuits close
      - Liveness ``the loop returns to idle with every frame delivered``: every
        frame is delivered, every port is back in MONITORING and the links hold
@@ -149,13 +159,14 @@ never arrives during a frame, and RCVD_CLOSE and "finish the frame being sent"
 are not exercised. The transmit ring and the header resolve are reduced to a
 flag per command that says its payload is complete.
 
-Partner 1 with 2 frames and 2 buffers was run once with the same model and
-``PARTNER_FRAMES`` and ``PARTNER_BUFFERS`` set to 2: about 16.3 million
-states were explored with no safety error, and the liveness proof was stopped
-after 10 minutes, so that size is unchecked for progress. An earlier version
-of the model with three words per link explored 15.1 million states in
+Partner 1 with 2 frames and 2 buffers together was cut, because its liveness
+proof does not finish in 5 minutes. An earlier version of the model (without
+the shadow credit and command checks) was run once at that size and explored
+about 16.3 million states without a safety error. Its liveness proof was
+stopped after 10 minutes, so that size is unchecked for progress. The same
+earlier version with three words per link explored 15.1 million states in
 5 minutes without an error and did not finish. The committed model has not
-been run at that depth.
+been run at either size.
 
 
 Exchange cache model
@@ -233,10 +244,10 @@ Properties
    * - Property
      - Check
    * - ownership
-     - ``one cache entry per exchange``; ``the cache holds the current value of
-       a cached entry``; ``the table holds the current value of a clean or
-       uncached entry`` (except between the two words of a register write).
-       A lost host write shows up here.
+     - Three invariants hold in every state: ``one cache entry per exchange``,
+       ``the cache holds the current value of a cached entry`` and ``the table
+       holds the current value of a clean or uncached entry`` (except between
+       the two words of a register write). A lost host write shows up here.
    * - data
      - A register read of a cached entry returns the current value. A read
        that goes to the table returns the value at its start or at its end,
@@ -290,6 +301,13 @@ the model is changed first.
        R_RDY.
    * - CLS in XMITTED_CLOSE
      - Not answered.
+   * - own ARB outside ARBITRATING
+     - The specification gives no rule. The model treats it as an error, and no
+       run reached it.
+   * - bad frames
+     - Not modelled. Every frame whose SOF is received in a circuit, good or
+       bad, must lower promised, or the engine's promised stays above the
+       partner's credit for the rest of the circuit.
    * - busy
      - The exchange being fetched is busy from the engine's miss decision, and
        the victim from that decision until the second word of its write-back
@@ -336,9 +354,8 @@ These runs were safety-only runs with the liveness property removed.
 Results
 =======
 
-The figures below come from the ``make model`` run of the committed models
-(``build/model/loop_circuit.log`` and ``build/model/exchange_cache.log``), with
-two threads each.
+The figures below come from one ``make model`` run of the committed models,
+with two threads each, and the times are those that the verifiers report.
 
 .. list-table::
    :header-rows: 1
@@ -352,12 +369,17 @@ two threads each.
    * - loop_circuit
      - 2,828,482
      - 14,810,687
-     - 153 s
+     - 162 s
+     - no error, liveness proved
+   * - loop_circuit_wide
+     - 722,257
+     - 3,721,628
+     - 27 s
      - no error, liveness proved
    * - exchange_cache
      - 5,624,948
      - 26,483,544
-     - 168 s
+     - 173 s
      - no error, liveness proved
 
 The fault runs of ``make model-faults`` stop as follows.
@@ -374,7 +396,7 @@ The fault runs of ``make model-faults`` stop as follows.
      - ``promised never exceeds free buffers``
    * - ``BUG_KEEP_CREDIT``
      - transmit credit kept from the previous circuit
-     - ``frame arrived without credit``
+     - ``transmit credit matches R_RDYs received less frames sent``
    * - ``BUG_PROMISED_AT_CLS``
      - promised cleared when the engine sends CLS
      - ``frame arrived without credit``
@@ -384,9 +406,9 @@ The fault runs of ``make model-faults`` stop as follows.
    * - ``BUG_CLS_CROSSING``
      - CLS in XMITTED_CLOSE answered with CLS
      - ``CLS before the engine's OPN``
-   * - ``BUG_CREDIT_SAME_CYCLE``
+   * - ``BUG_CREDIT_SAME_CYCLE`` (run at the ``loop_circuit_wide`` size)
      - SOF wins over an R_RDY of the same cycle
-     - liveness ``the loop returns to idle with every frame delivered``
+     - ``transmit credit matches R_RDYs received less frames sent``
    * - ``BUG_NO_BUSY``
      - register access ignores busy
      - ``the table holds the current value of a clean or uncached entry``
@@ -431,9 +453,12 @@ Loop circuit
    returns to MONITORING.
 #. The payload of a command to partner 1 completes. The engine wins
    arbitration and opens partner 1 again.
-#. The engine must wait for a new R_RDY. The faulty engine sends the frame on
-   the old credit, and partner 1 receives it with no R_RDY sent in this
-   circuit.
+#. The engine must open with credit 0 and wait for a new R_RDY. The faulty
+   engine opens with the old credit of 1, which the shadow count catches at
+   once. Without the shadow count, the engine would send the frame and partner
+   1 would receive it with no R_RDY sent in this circuit (the run of an
+   earlier version of the model stopped there with ``frame arrived without
+   credit``).
 
 **Frame crossing the engine's CLS** (``BUG_PROMISED_AT_CLS``)
 
@@ -471,7 +496,24 @@ Loop circuit
    closes in the same cycle as the engine, that exactly one CLS leaves the
    engine per circuit.
 
-CREDIT_SCENARIO
+**R_RDY in the cycle of a SOF** (``BUG_CREDIT_SAME_CYCLE``)
+
+#. Partner 1's host releases both of its buffers. The engine has two commands
+   for partner 1.
+#. The engine wins arbitration and opens partner 1. Partner 1 sends two
+   R_RDYs.
+#. The engine receives the first R_RDY (credit 1) and sends the first frame
+   in the cycle in which the second R_RDY arrives.
+#. The credit must stay at 1 and the second frame must follow without waiting.
+   The faulty counter ends at 0, and one credit is lost for the rest of the
+   circuit.
+#. Repeat the case with the R_RDY arriving in the decision cycle at credit 0,
+   where that R_RDY is the credit for the SOF and the frame must go out in
+   that cycle.
+
+The lost credit is not a deadlock in the model, because the partner's host
+releases the received frame and the partner then sends a new R_RDY. It shows
+up only in the shadow count, which the testbench keeps too.
 
 Exchange cache
 --------------
