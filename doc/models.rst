@@ -48,7 +48,7 @@ a new fill word replaces a fill word at the tail, and a fill word is deleted
 when the link is full, as an elasticity buffer may do. Other words are never
 lost or reordered.
 
-The engine follows section 5 and section 7 of the specification. Its
+The engine follows the sections "Loop port state machine" and "Buffer-to-buffer credit" of *fcal_port plan*. Its
 behaviour in a circuit is one rule per core cycle, in which it takes the
 received word (if any) and makes its transmit decision with the credit of that
 same cycle, R_RDY included. The decision at a frame boundary is:
@@ -382,45 +382,58 @@ with two threads each, and the times are those that the verifiers report.
      - 173 s
      - no error, liveness proved
 
-The fault runs of ``make model-faults`` stop as follows.
+The fault runs of one ``make model-faults`` run stop as follows. The state
+count is the number explored up to the error (for a liveness error, the whole
+space), and it varies a little from run to run with two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 26 30 30 14
 
    * - Switch
      - Rule broken
      - Error
+     - States
    * - ``BUG_OPEN_ALL_BUFFERS``
      - R_RDYs at open counted from all buffers, full ones included
      - ``promised never exceeds free buffers``
+     - 7,536
    * - ``BUG_KEEP_CREDIT``
      - transmit credit kept from the previous circuit
      - ``transmit credit matches R_RDYs received less frames sent``
+     - 938,342
    * - ``BUG_PROMISED_AT_CLS``
      - promised cleared when the engine sends CLS
      - ``frame arrived without credit``
+     - 289,619
    * - ``BUG_HANDOVER_POP``
      - hand-over drops the head command
      - ``every command ahead of the head has been sent``
+     - 91,056
    * - ``BUG_CLS_CROSSING``
      - CLS in XMITTED_CLOSE answered with CLS
      - ``CLS before the engine's OPN``
+     - 1,592,055
    * - ``BUG_CREDIT_SAME_CYCLE`` (run at the ``loop_circuit_wide`` size)
      - SOF wins over an R_RDY of the same cycle
      - ``transmit credit matches R_RDYs received less frames sent``
+     - 31,589
    * - ``BUG_NO_BUSY``
      - register access ignores busy
      - ``the table holds the current value of a clean or uncached entry``
+     - 77,841
    * - ``BUG_NO_FETCH_LOCK``
      - engine fetches during a register table access of that entry
      - ``the cache holds the current value of a cached entry``
+     - 399,508
    * - ``BUG_NO_CAPTURE``
      - high word read afresh after the low word read
      - ``register read returns half old and half new``
+     - 54,914
    * - ``BUG_LOCK_AFTER_BUSY``
      - engine waits for the register port after its miss decision
      - liveness ``every request and access completes``
+     - 5,624,948
 
 
 Counterexamples
