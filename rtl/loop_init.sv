@@ -57,18 +57,6 @@ module loop_init
     TX_FRAME = 2'd2
   } tx_phase_t;
 
-  // CRC-32 register step over one word, byte 3 first, reflected
-  function automatic logic [31:0] crc_step(input logic [31:0] state, input logic [31:0] word);
-    logic [31:0] value;
-    value = state;
-    for (int byte_index = 3; byte_index >= 0; byte_index--) begin
-      value = value ^ {24'h0, word[8*byte_index +: 8]};
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        value = (value >> 1) ^ (value[0] ? 32'hEDB8_8320 : 32'h0);
-      end
-    end
-    return value;
-  endfunction
 
   // payload words after the code word
   function automatic logic [5:0] payload_words(input logic [2:0] code);
@@ -245,7 +233,7 @@ module loop_init
     if (rx_sof) begin
       rx_crc <= '1;
     end else if (rx_data && rx_in_frame) begin
-      rx_crc <= crc_step(rx_crc, rx_word_data);
+      rx_crc <= crc32_word(rx_crc, rx_word_data);
       if (rx_count == 6'd6) begin
         rx_code <= code_word_code;
         rx_intended <= master ? code_word_code + 3'd1 : code_word_code;
@@ -479,7 +467,7 @@ module loop_init
   assign next_payload = tx_index - 6'd6;
   assign claim_word = {4'd0, claim_index[6:5]} + 6'd1;
   assign claim_mask = 32'h8000_0000 >> claim_index[4:0];
-  assign tx_crc_next = crc_step(tx_crc, tx_word);
+  assign tx_crc_next = crc32_word(tx_crc, tx_word);
 
   always_comb begin
     payload_base = 32'h0000_0000;
