@@ -47,3 +47,12 @@ Dashes are stages the run did not reach.
      - --
      - --
      - 45.1% start, 47% placed
+   * - place_3
+     - ``place_3.rst``
+     - detailed placement
+     - +1.021 / +6.696 / +3.784
+     - 0.000
+     - not read
+     - --
+     - --
+     - 45.1% start

@@ -9,7 +9,7 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port after placement (run place_2): ten SRAMs in two rows, logic in the band between them](runs/place_2/layout.png)
+![fcal_port after placement (run place_3): ten SRAMs in two rows, logic in the band between them](runs/place_3/layout.png)
 
 **Status: not signed off.** The design is placed at full size and meets setup at the slow
 corner with ideal clocks. Clock trees, routing, GDS and the whole sign-off run are not done
@@ -19,28 +19,27 @@ yet, so the targets that need them are open.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | bench `+test=workload` | 8ad7eb6 |
-| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | bench `+test=workload` | 8ad7eb6 |
-| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | bench `+test=workload` | 8ad7eb6 |
-| Bench, all twelve runs | pass | pass | `signoff run --only lock,design,bench,coverage,mutants` | 8ad7eb6 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | same | 8ad7eb6 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | same | 8ad7eb6 |
-| Cells | about 35,000 (ceiling 70,000) | 31,334 synthesized | place_2 | a0d6db9 |
-| Starting utilization, 1.5:1 outline | 45% | 45.1%, core 2,793 x 1,862 um | place_2 | a0d6db9 |
-| Setup, core_clk (12.549 ns) | slack at least 0 at sign-off | +0.906 ns placed, ideal clock (estimate) | place_2 | a0d6db9 |
-| Setup, pcs_clk (18.823 ns) | slack at least 0 at sign-off | +6.164 ns placed, ideal clock (estimate) | place_2 | a0d6db9 |
-| Setup, reg_clk (15.151 ns) | slack at least 0 at sign-off | +3.803 ns placed, ideal clock (estimate) | place_2 | a0d6db9 |
+| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | bench `+test=workload` | 04821c8 |
+| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | bench `+test=workload` | 04821c8 |
+| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | bench `+test=workload` | 04821c8 |
+| Bench, all twelve runs | pass | pass | `make function` in CI | 04821c8 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | `make function` in CI | 04821c8 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | `make function` in CI | 04821c8 |
+| Cells | about 35,000 (ceiling 70,000) | 31,073 synthesized | place_3 | 04821c8 |
+| Starting utilization, 1.5:1 outline | 45% | 45.1%, core 2,792 x 1,858 um | place_3 | 04821c8 |
+| Setup, core_clk (12.549 ns) | slack at least 0 at sign-off | +1.021 ns placed, ideal clock (estimate) | place_3 | 04821c8 |
+| Setup, pcs_clk (18.823 ns) | slack at least 0 at sign-off | +6.696 ns placed, ideal clock (estimate) | place_3 | 04821c8 |
+| Setup, reg_clk (15.151 ns) | slack at least 0 at sign-off | +3.784 ns placed, ideal clock (estimate) | place_3 | 04821c8 |
 | Hold, slow and fast corners | slack at least 0 | not measured (no clock tree) | -- | -- |
 | Core clock insertion delay | at most 3.5 ns | not measured (no clock tree); plan estimate 3.10 ns | -- | -- |
 | Static IR drop per rail | at most 3% | not measured (no routed database) | -- | -- |
-| No withdrawn 512x32 shape in any netlist | none | none (`make check-withdrawn`) | place_2 | a0d6db9 |
-| Constraints, taps, floorplan and scan targets | `signoff run --early`, `make check-floorplan` | pass | place_2 | a0d6db9 |
+| No withdrawn 512x32 shape in any netlist | none | none (`make check-withdrawn`) | CI | 04821c8 |
+| Constraints, taps, floorplan and scan targets | `signoff run --early`, `make check-floorplan` | pass | CI (global placement), place_3 | 04821c8 |
 
 Placed slack is read with placement parasitics, no clock tree and no routing. SRAM timing
 rests on the kit's typical-only Liberty with a 10% derate, so every figure that crosses an
-SRAM is an estimate. The run records in `runs/` give the reports behind each figure. The
-place_2 RTL is that of commit a0d6db9 with the `loop_init` write fix of 4675b48 being made
-while it ran.
+SRAM is an estimate. The run records in `runs/` give the reports behind each figure, and the CI figures
+come from `build/signoff_function/report.json` of a CI run on a clean clone.
 
 ## What is closed and what is open
 
@@ -53,7 +52,7 @@ Closed:
   with the line-rate and read-latency figures above (`doc/testbench.rst`).
 - Exchange cache size set at 48 entries from the first synthesis (`runs/synth_cache_size.rst`).
 - Constraints for the func and shift modes, floorplan, power grid, scan chains and placement,
-  meeting setup with ideal clocks (`runs/place_2.rst`).
+  meeting setup with ideal clocks (`runs/place_3.rst`).
 
 Open:
 - Clock trees, the insertion-delay script, routing, antenna repair, GDS and the whole
@@ -71,8 +70,9 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the function checks
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
-scan check, and ends with a line `ci: N passed, N failed`. It takes about 45 minutes, most
-of it in timing-driven global placement.
+scan check, and ends with a line `ci: N passed, N failed`. It took 2,409 s (40 minutes) on
+commit 04821c8, 1,943 s of it in synthesis, floorplan and timing-driven global placement,
+which is over the 20-minute aim.
 
 | Command | What it does |
 |---|---|
