@@ -207,7 +207,8 @@ check of the sign-off command on the RTL. All twelve pass there and take about
        5 and 520 data words and a foreign D_ID, each between good frames.
        Unknown ordered sets and code violations outside frames against
        COUNT_UNKNOWN. ``pcs_clk`` stopped inside a frame (elastic error).
-       IRQ_STATUS write-one-to-clear.
+       A CRC error in the last frame of a circuit, counted once the circuit
+       has closed. IRQ_STATUS write-one-to-clear.
      - 0.2
    * - ``+test=repeat_fast``
      - Receive clock 200 ppm fast. 24 frames between two other ports through
@@ -326,8 +327,10 @@ test, and the design is not changed to remove it.
        then forwarded
    * - ``rx_framer``, ``frame_bad``
      - bad-length-or-CRC term at the EOF stuck at 0
-     - a frame that only this term marks bad, checked for its buffer being
-       freed and for COUNT_BAD_FRAMES
+     - a frame that only this term marks bad. A CRC error in the last frame
+       of a circuit does not catch it, because the fill word after the EOF
+       marks the frame bad one word later with the same outcome at the
+       ports, so the mutant may change nothing that the ports show
 
 
 Options for debugging

@@ -2425,6 +2425,15 @@ module fcal_port_tb;
     wait_circuit_closed("elastic");
     check_counters("errors");
 
+    note("phase: a frame with a CRC error as the last of a circuit, counted at its EOF");
+    target.outgoing.push_back(partner_data(target, 1, 32, 0));
+    f = make_frame(target.alpa, dut_alpa, 3, 8'h01, 32, 16'h0, 0, 16'h0, 0);
+    f.crc_error = 1;
+    target.outgoing.push_back(f);
+    wait_traffic("last bad frame", 200.0);
+    wait_circuit_closed("last bad frame");
+    check_counters("last bad frame");
+
     note("phase: IRQ_STATUS clears by writing ones");
     reg_write_word(A_IRQ_STATUS, 32'h12);
     irq_must &= 5'b01101;
