@@ -54,13 +54,18 @@ CHECK_FLOORPLAN = CHECK_RESULTS=$(FLOW_RESULTS) \
     CHECK_MACRO_LIBERTY=$(KIT)/$(SRAM).lib \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: place
-	@if CHECK_CONFIG=tests/cases/floorplan_met5.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_met5.log; then \
+# The met5 setting must fail before the flow's own settings are judged; $(1) sets the stage.
+define check_floorplan_recipe
+	@if $(1) CHECK_CONFIG=tests/cases/floorplan_met5.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_met5.log; then \
 	    echo "check-floorplan: the met5 signal setting passed"; exit 1; \
 	fi
 	grep "FAIL: signals route up to met4" build/flow/check_floorplan_met5.log
 	@echo "check-floorplan: the met5 signal setting failed, as it must"
-	CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+	$(1) CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+endef
+
+check-floorplan: place
+	$(call check_floorplan_recipe,)
 
 # Withdrawn SRAM shapes
 check-withdrawn: synth
@@ -88,12 +93,7 @@ early-global: place-global
 	signoff run signoff/fcal_port.toml --early $(GLOBAL_PLACED) --out build/signoff_global_early
 
 check-floorplan-global: place-global
-	@if CHECK_PLACED=3_3_place_gp CHECK_CONFIG=tests/cases/floorplan_met5.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_met5.log; then \
-	    echo "check-floorplan: the met5 signal setting passed"; exit 1; \
-	fi
-	grep "FAIL: signals route up to met4" build/flow/check_floorplan_met5.log
-	@echo "check-floorplan: the met5 signal setting failed, as it must"
-	CHECK_PLACED=3_3_place_gp CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+	$(call check_floorplan_recipe,CHECK_PLACED=3_3_place_gp)
 
 # Continuous integration
 ci:
