@@ -129,7 +129,7 @@ set gap [expr {[dict get $settings MACRO_EDGE_GAP] * $um}]
 foreach inst $south {
     set box [$inst getBBox]
     check {[$inst getOrient] eq "R0"} "[$inst getName] is R0, dout1 edge north"
-    check {([$box yMax] - $offset) % $grid == 0} "[$inst getName] top edge 0.8 um above the 6.9 um grid"
+    check {([$box yMax] + $offset) % $grid == 0} "[$inst getName] dout1 edge 0.8 um below the 6.9 um grid"
     check [near [expr {[$box yMin] - [$core yMin]}] $gap [expr {5 * $um}]] "[$inst getName] [format %.1f [expr {([$box yMin] - [$core yMin]) / $um}]] um from the south core edge"
 }
 foreach inst $north {
@@ -194,16 +194,18 @@ foreach bterm [$block getBTerms] {
 }
 check {![llength $misplaced]} "$counted signal pins on their edges, west and east within the middle band, south between macros ([llength $misplaced] misplaced: [lrange $misplaced 0 9])"
 
-# Core clock and reset at the mouth of the channel nearest the centre
+# Core clock and reset at the mouth of the channel west of the centre macro
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set nearest ""
-foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
-    set from [[$left getBBox] xMax]
-    set to [[$right getBBox] xMin]
-    set distance [expr {abs(($from + $to) / 2.0 - $centre)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $from $to] }
+set middle ""
+foreach macro $south {
+    set box [$macro getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre)}]
+    if {$middle eq "" || $distance < [lindex $middle 0]} { set middle [list $distance $macro] }
 }
-lassign $nearest distance from to
+set index [lsearch -exact $south [lindex $middle 1]]
+check {$index > 0} "the centre macro [[lindex $middle 1] getName] has a channel to its west"
+set from [[[lindex $south [expr {max($index - 1, 0)}]] getBBox] xMax]
+set to [[[lindex $middle 1] getBBox] xMin]
 foreach name {core_clk core_rst_n} {
     set pins [[$block findBTerm $name] getBPins]
     set box [[lindex $pins 0] getBBox]

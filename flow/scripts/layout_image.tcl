@@ -1,7 +1,9 @@
 # Layout picture
 
 # Draw the placed design as an SVG: cell density in 10 um bins without taps,
-# SRAMs with their dout1 edge, blockages and pins. ImageMagick turns it into the PNG.
+# SRAMs with their dout1 edge, blockages and pins, and, when IMAGE_CONGESTION
+# names a global-route congestion report, each overflowing routing cell in red.
+# ImageMagick turns it into the PNG.
 read_db $::env(IMAGE_ODB)
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
@@ -57,6 +59,21 @@ foreach inst [$block getInsts] {
     # Mark the dout1 edge
     set edge [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax]}]
     puts $channel "<line x1='[format %.1f $x]' y1='[y_of [expr {$edge / $um}]]' x2='[format %.1f [expr {[$box xMax] / $um * $scale}]]' y2='[y_of [expr {$edge / $um}]]' stroke='#a02020' stroke-width='3'/>"
+}
+
+# Overflowing routing cells, drawn larger than they are so that they show
+if {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION) ne ""} {
+    set report [open $::env(IMAGE_CONGESTION) r]
+    set cells 0
+    foreach line [split [read $report] \n] {
+        if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+        set x [expr {($x1 + $x2) / 2 * $scale}]
+        set y [y_of [expr {($y1 + $y2) / 2}]]
+        puts $channel "<rect x='[format %.1f [expr {$x - 4}]]' y='[format %.1f [expr {$y - 4}]]' width='8' height='8' fill='#ff0000'/>"
+        incr cells
+    }
+    close $report
+    puts "layout_image: $cells overflowing routing cells from $::env(IMAGE_CONGESTION)"
 }
 
 # Pins

@@ -41,23 +41,28 @@ set span [expr {5 * $width + 4 * $channel}]
 set west [expr {[$core xMin] + ([$core dx] - $span) / 2}]
 set west [expr {[$core xMin] + (($west - [$core xMin]) / $site) * $site}]
 
-# Put the dout1 edge 0.8 um above a multiple of 6.9 um
-# sky130hd SRAMs route with their top edge at that offset, and other offsets
-# have overflowed in global routing. The edge is the macro's own top edge,
-# which is the lower edge of a mirrored macro.
+# Put each row's pin edge 0.8 um outside a global-routing cell boundary
+# Global routing cells are 6.9 um square from the die origin. A cell that a
+# macro edge cuts has no vertical capacity, so the top-edge pins of a macro
+# (1.06 um long) must lie wholly in the cell that the edge cuts, next to a
+# cell that is wholly outside. With the pins across a cell boundary, the
+# first trial overflowed along every south macro (runs/route_1). The north
+# row's pin edge is its lower edge, 0.8 um above a boundary, and the south
+# row's is its upper edge, 0.8 um below one.
 set grid [expr {round(6.9 * $um)}]
-set offset [expr {round(0.8 * $um)}]
 proc snap_edge {y grid offset} {
     return [expr {$offset + round(double($y - $offset) / $grid) * $grid}]
 }
+set north_offset [expr {round(0.8 * $um)}]
+set south_offset [expr {$grid - round(0.8 * $um)}]
 
 # Keep the rows about 40 um in from the core edge
 # Every macro edge has pins, so the outer strip holds rows for the write data,
 # the read addresses and the clk0 buffers. Its rows and the channels are far
 # wider than the 14 um below which a row segment gets no tap, so the macros
 # need not stand flush with the core edge.
-set south_y [expr {[snap_edge [expr {[$core yMin] + $gap + $height}] $grid $offset] - $height}]
-set north_y [snap_edge [expr {[$core yMax] - $gap - $height}] $grid $offset]
+set south_y [expr {[snap_edge [expr {[$core yMin] + $gap + $height}] $grid $south_offset] - $height}]
+set north_y [snap_edge [expr {[$core yMax] - $gap - $height}] $grid $north_offset]
 
 # Place both rows
 set column 0

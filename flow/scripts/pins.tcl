@@ -22,18 +22,27 @@ if {[llength $south] < 2 || [llength $north] < 2} {
 set band_bottom [expr {[tcl::mathfunc::max {*}[lmap macro $south {lindex $macro 2}]] / $um}]
 set band_top [expr {[tcl::mathfunc::min {*}[lmap macro $north {lindex $macro 2}]] / $um}]
 
-# Rank the south channels by their distance from the die centre
+# Find the channels on either side of the centre macro of the south row
+# The core clock takes the west one, nearer the registers and the six
+# receive-buffer banks, and the test ports take the east one.
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set south [lsort -integer -index 0 $south]
-set channels {}
-foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
-    set from [lindex $left 1]
-    set to [lindex $right 0]
-    lappend channels [list [expr {abs(($from + $to) / 2.0 - $centre)}] [expr {$from / $um}] [expr {$to / $um}]]
+set middle 0
+set best ""
+foreach macro $south {
+    set distance [expr {abs(([lindex $macro 0] + [lindex $macro 1]) / 2.0 - $centre)}]
+    if {$best eq "" || $distance < $best} {
+        set best $distance
+        set middle [lsearch -exact $south $macro]
+    }
 }
-set channels [lsort -real -index 0 $channels]
-lassign [lindex $channels 0] distance clock_from clock_to
-lassign [lindex $channels 1] distance test_from test_to
+if {$middle == 0 || $middle == [llength $south] - 1} {
+    utl::error FLW 913 "pins: the centre macro has no channel on both sides"
+}
+set clock_from [expr {[lindex $south [expr {$middle - 1}] 1] / $um}]
+set clock_to [expr {[lindex $south $middle 0] / $um}]
+set test_from [expr {[lindex $south $middle 1] / $um}]
+set test_to [expr {[lindex $south [expr {$middle + 1}] 0] / $um}]
 
 # Keep pins off the channel walls
 set clock_from [expr {$clock_from + 10}]
@@ -60,11 +69,11 @@ set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
 set east [port_names {pcs_* ser_*}]
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
 
-# Core clock and reset at the south mouth of the channel nearest the centre
+# Core clock and reset at the south mouth of the clock channel
 set clock [port_names {core_clk core_rst_n}]
 set_io_pin_constraint -pin_names $clock -region bottom:$clock_from-$clock_to
 
-# Test ports at the mouth of the next channel
+# Test ports at the mouth of the test channel
 set test [port_names {scan_* test_mode}]
 set_io_pin_constraint -pin_names $test -region bottom:$test_from-$test_to
 

@@ -23,9 +23,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports test_mode]
 } else {
     # The flow leaves the test pins free so that shift paths get hold repair.
-    # They are static in every mode, so their paths into the two other domains
-    # are bounded like crossings, without hold.
-    set_max_delay -ignore_clock_latency 12.549 -from [get_ports {scan_en test_mode}] -to [get_clocks {pcs_clk reg_clk}]
+    # They change only between shift and capture at the 20 MHz shift rate, so
+    # their setup paths are bounded by half the shift period, the shift mode's
+    # port budget, and not by the functional period.
+    set_max_delay 25.0 -from [get_ports {scan_en test_mode}]
     # Static pins have no hold requirement against another clock.
     set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {pcs_clk reg_clk}]
 }
