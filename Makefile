@@ -14,7 +14,8 @@ LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib
 
-.PHONY: synth floorplan place early check-floorplan check-withdrawn place-timing place-image \
+.PHONY: synth floorplan place cts global-route route finish insertion-delay scan-shift four-state \
+    check-withdrawn-final signoff early check-floorplan check-withdrawn place-timing place-image \
     all function place-global early-global check-floorplan-global ci
 
 # SRAM views
@@ -31,6 +32,69 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+# Clock tree, routing and GDS
+# These stages run on 8 threads, which is pinned so that they repeat exactly.
+LAYOUT_ORFS = $(ORFS) NUM_CORES=8
+
+cts: place
+	$(LAYOUT_ORFS) cts
+
+global-route: cts
+	$(LAYOUT_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: global-route
+	$(LAYOUT_ORFS) route
+
+finish: route
+	$(LAYOUT_ORFS) finish
+
+# Clock insertion delay at the slow corner, from the routed layout
+# A limit far under the built tree must fail before the real limit is judged.
+INSERTION_DELAY = DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef \
+    DELAY_LIBERTY="$(SLOW_LIBS)" openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+
+insertion-delay: finish
+	@if DELAY_LIMITS="$$(cat tests/cases/insertion_tight.limits)" DELAY_REPORT=build/flow/insertion_delay_tight.txt \
+	    $(INSERTION_DELAY) > build/flow/insertion_delay_tight.log; then \
+	    echo "insertion-delay: the tight limit passed"; exit 1; \
+	fi
+	grep "FAIL, core_clk" build/flow/insertion_delay_tight.log
+	@echo "insertion-delay: the tight limit failed, as it must"
+	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay.txt $(INSERTION_DELAY)
+
+# Gate-level simulations of the final netlist
+# Each bad case must fail before the real run is judged.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+scan-shift: finish
+	mkdir -p build/sims
+	@if tclsh scripts/scan_shift.tcl --edit tests/cases/scan_swap.tcl $(FINAL_NETLIST) $(FINAL_ODB) \
+	    > build/sims/scan_swap.log; then \
+	    echo "scan-shift: the swapped chain passed"; exit 1; \
+	fi
+	grep "scan_shift: FAIL, 1 of 8 chains failed" build/sims/scan_swap.log
+	@echo "scan-shift: the swapped chain failed, as it must"
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(FINAL_ODB)
+
+four-state: finish
+	mkdir -p build/sims
+	@if tclsh scripts/four_state.tcl --case tests/cases/four_state_no_core_reset.args $(FINAL_NETLIST) \
+	    > build/sims/four_state_bad.log; then \
+	    echo "four-state: the run without core reset passed"; exit 1; \
+	fi
+	grep "four_state: FAIL, control output" build/sims/four_state_bad.log
+	@echo "four-state: the run without core reset failed, as it must"
+	tclsh scripts/four_state.tcl $(FINAL_NETLIST)
+
+# Withdrawn SRAM shapes in the final netlist
+check-withdrawn-final: finish check-withdrawn
+	tclsh scripts/check_withdrawn.tcl $(FINAL_NETLIST)
+
+# The whole sign-off run and the project's own checks, from a clean checkout
+signoff:
+	bash scripts/signoff.sh
 
 # Placed timing at the slow corner and a layout picture
 place-timing: place

@@ -77,20 +77,28 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = flow/scripts/connect_supplies.tcl
 
 # Clock tree
-export PRE_CTS_TCL = flow/scripts/padding.tcl
+# The project's script builds the three clock trees, with the core_clk trunk,
+# and leaves the tree builder nothing to do. Timing repair waits for the
+# constraints to be read again on the built tree.
+export PRE_CTS_TCL = flow/scripts/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export FLOW_SDC = flow/sdc/func.sdc
 
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 
 # Stage inputs that ORFS does not track
-# A change to this file restarts the flow from synthesis.
-$(FLOW_RESULTS)/clock_period.txt: flow/config.mk flow/sdc/common.sdc flow/sdc/func.sdc
+# A change to a setting of this file needs the flow restarted from the stage
+# that reads it.
+$(FLOW_RESULTS)/clock_period.txt: flow/sdc/common.sdc flow/sdc/func.sdc
 $(FLOW_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl
 $(FLOW_RESULTS)/3_2_place_iop.odb: flow/scripts/pins.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: flow/scripts/padding.tcl
-$(FLOW_RESULTS)/4_1_cts.odb: flow/scripts/padding.tcl
-$(FLOW_RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl flow/scripts/padding.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: flow/scripts/padding.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl flow/scripts/padding.tcl flow/scripts/post_global_route.tcl

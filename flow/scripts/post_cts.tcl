@@ -1,0 +1,16 @@
+# Timing repair on the built tree
+
+# Read the constraints again with the tree built
+# Port budgets then count from the mean clock arrival at the registers.
+# SDC_FILE is unset at this stage, so the path comes under a name of its own.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold against the propagated clocks
+repair_timing_helper
+
+# Legalize the repair buffers and connect their supplies
+detailed_placement
+global_connect
+check_placement -verbose
