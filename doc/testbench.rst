@@ -374,3 +374,48 @@ What the bench leaves out
   receives LIP.
 - The collision rule on the ten macros is asserted in ``sram_256x32``, not
   in the bench.
+
+
+Gate-level checks of the layout
+===============================
+
+Two short simulations of the final netlist stand beside the bench, because the
+scan chains exist only in the layout and the sign-off command does not trace
+them. Both run the netlist that the flow writes (``6_final.v``) in Icarus
+Verilog 12 with the kit's cell models and the SRAM model, read in place.
+Icarus 13 stops at the SRAM model, which reads its memory before declaring
+it. ``ICARUS_BIN`` names another Icarus folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Command
+     - What it checks
+     - Bad case that must fail
+   * - ``make scan-shift``
+     - Traces the eight chains in the database, from ``scan_in`` through each
+       flop's SCD to ``scan_out``, and checks that each flop's clock comes
+       from its chain's port. Then shifts a 31-bit pseudo-random pattern
+       through every chain at 20 MHz with ``test_mode`` and ``scan_en`` high
+       and the resets inactive, and compares every flop after every shift
+       with a shift-register model in the traced order, and ``scan_out`` too.
+     - ``tests/cases/scan_swap.tcl`` swaps two flops of chain 3 in a copy of
+       the netlist
+   * - ``make four-state``
+     - Starts every flop at X, holds all three resets for 190 ns with the
+       clocks at their functional periods and every input idle, and checks
+       that no control output (``ser_valid``, ``ser_k``,
+       ``rxp_notice_valid``, ``rxp_req_ready``, ``rxp_data_valid``,
+       ``rxp_data_last``, ``txp_cmd_ready``, ``txp_data_ready``,
+       ``txp_done_valid``, ``reg_ack``, ``reg_irq``) is X or Z from the
+       release to 400 core cycles after it. Data outputs that stay X are
+       listed, not failed.
+     - ``tests/cases/four_state_no_core_reset.args`` never asserts the core
+       reset
+
+The shift runs the longest chain's length plus 200 cycles, so the pattern
+leaves ``scan_out`` of the six core chains only for the last 200 shifts,
+while every flop is compared on every shift. The four-state case of a reset
+that is held and never released passes, because the held reset keeps the
+outputs known, so the bad case is a reset that never comes.

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Sign-off steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+start=$(date +%s)
+
+step() {
+  local name=$1
+  shift
+  local begin
+  begin=$(date +%s)
+  echo "signoff: $name: $*"
+  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $(( $(date +%s) - begin )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED in $(( $(date +%s) - begin )) s; last lines of build/signoff_steps/$name.log:"
+    tail -n 20 "build/signoff_steps/$name.log"
+  fi
+}
+
+mkdir -p build/signoff_steps
+
+# Build the layout to GDS
+step layout make finish
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: the layout did not build, so nothing can be judged"
+  exit 1
+fi
+
+# The sign-off command, then the project's own checks
+# Only SIGNOFF PASS counts. OPEN also exits 0, with every miss on the pending list.
+command() {
+  signoff run signoff/fcal_port.toml > build/signoff_steps/verdict.log 2>&1
+  local status=$?
+  cat build/signoff_steps/verdict.log
+  [ "$status" -eq 0 ] && tail -n 1 build/signoff_steps/verdict.log | grep -q "^SIGNOFF PASS"
+}
+step command command
+grep -E "^SIGNOFF " build/signoff_steps/command.log || echo "signoff: no verdict line"
+step floorplan make check-floorplan
+step withdrawn make check-withdrawn-final
+step insertion make insertion-delay
+step scan make scan-shift
+step four_state make four-state
+
+echo "signoff: total $(( $(date +%s) - start )) s"
+[ -z "$failures" ] || echo "signoff: failed:$failures"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
