@@ -26,6 +26,8 @@ KIT_DIR = $(WORK_HOME)/kit
 export FLOW_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8
 export ADDITIONAL_LEFS = $(foreach macro,$(FLOW_MACROS),$(KIT_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(FLOW_MACROS),$(KIT_DIR)/$(macro).lib)
+# The GDS merge reads the kit's own layout of each macro.
+export ADDITIONAL_GDS = $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
 # Corners
 # The SRAM has only a typical view, which both corners read.
