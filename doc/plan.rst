@@ -829,6 +829,13 @@ Macros
    2,800 um width. The channels carry soft blockages so that the placer does
    not fill their mouths.
 
+   Each row's dout1 edge stands 0.8 um outside a boundary of the 6.9 um
+   global-routing grid, counted from the die origin: the north row's lower
+   edge 0.8 um above a boundary, the south row's upper edge 0.8 um below one.
+   The 1.06 um pins then lie wholly in the routing cell that the edge cuts,
+   beside a cell wholly outside the macro. A cut cell has no vertical
+   capacity, and pins across a boundary overflowed (``runs/route_1.rst``).
+
 Middle band
    The logic sits in the band between the rows, about 995 um tall (1,870 um
    less two rows of 397.5 um, each 40 um in). It is placed near its macros and
@@ -961,3 +968,37 @@ uses most of the margin. A clkbuf_8 leaf drives 16 flops at most, because 24
 flops with 150 um of wire give a clock-pin slew of about 0.16 ns at the typical
 corner, above the sign-off limit of 150 ps. A clock tree that misses the
 3.5 ns target is redesigned rather than accepted.
+
+Built tree
+----------
+
+The budget above follows one path and gives each stage two or three loads.
+The built tree has to reach 8,563 core_clk sinks, and that sets its depth.
+The registers of one clock gate are spread across the datapath (the 73 flops
+of one cache slot lie across the whole cache), so a gate that drives its
+leaves directly drives long wire, and a gate's leaves cannot be shared with
+other gates' registers. ``flow/scripts/clock_tree.tcl`` therefore builds the
+tree as follows, for all three clocks.
+
+- Every flop hangs on a clkbuf_16 leaf of at most 16 flops within 60 um.
+- Leaves are grouped by four within 150 um under a group driver. For gated
+  registers the group driver is a copy of their clock gate, with the same
+  enable and test enable, so a gate is copied once for each group of its
+  leaves (535 copies for the 140 gates). For free registers it is a clkbuf_16.
+- Group drivers and small groups of macro clock pins are clustered into
+  branch levels of clkbuf_16, with at most eight, six and then four loads and
+  at most 2,000 um of star wire a net, until the root takes them.
+- ``core_clk`` has a clkbuf_16 at the pin and a second one at the top of the
+  trunk, in the middle of the band, which is the root. ``pcs_clk`` and
+  ``reg_clk`` have one at the pin.
+
+Every register is then at the same depth, gated or not, the macro pins two
+stages earlier, and no clock net carries more than about 0.45 pF. The
+clock-pin slew stays under 150 ps at the typical corner. The cost is depth:
+733 group drivers need five branch levels, nine stages in all from the port,
+and each upper level spends 0.7 to 0.8 ns on 0.26 to 0.35 pF of wire at the
+slow corner. The estimate from placement is 5.93 ns, and the 3.5 ns target is
+not met (``runs/cts_1.rst``). The stock tree builder reached free registers
+in 3.72 ns but gated ones in 5.31 ns, and failed the slew limit at 39 clock
+pins. After routing, ``make insertion-delay`` read 5.597 ns with the
+extracted parasitics (``runs/route_2.rst``).

@@ -4,7 +4,10 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
-with placement parasitics and ideal clocks until the clock tree is built.
+with placement parasitics and ideal clocks until the clock tree is built, and
+from the sign-off command's own extraction for route_2. ``signoff.csv`` holds
+the figures of route_2's whole sign-off run, written by ``signoff run
+--record``, which the command's record check compares against.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
 
@@ -56,3 +59,39 @@ Dashes are stages the run did not reach.
      - --
      - --
      - 45.1% start
+   * - place_4
+     - ``place_4.rst``
+     - detailed placement
+     - +1.068 / +6.637 / +3.690
+     - 0.000
+     - +0.165 (ideal clocks)
+     - --
+     - --
+     - 45.1% start
+   * - cts_1
+     - ``cts_1.rst``
+     - clock trees (trials)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - insertion 4.33 to 6.88 ns in 12 trials, 5.93 ns kept (estimates)
+   * - route_1
+     - ``route_1.rst``
+     - global routing, failed
+     - --
+     - --
+     - --
+     - 117
+     - --
+     - --
+   * - route_2
+     - ``route_2.rst``
+     - GDS and the whole sign-off run
+     - +0.087 / -- / -- (func, ss, extracted; setup met in every group)
+     - 0.000
+     - -0.068 (one endpoint), removal -0.040
+     - 0
+     - 0 router, 0 DRC
+     - 571,981 um2 of cells, 48.8% final
