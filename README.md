@@ -13,7 +13,9 @@ table and the login context).
 
 **Status: not signed off.** The design is routed to GDS with no router violation, and one
 whole `signoff run signoff/fcal_port.toml` has judged it (run route_2, made from the files of
-commit c135ef1, RTL of 04821c8). It gave SIGNOFF FAIL: 26 checks pass, and slack, clocks and electrical fail. The misses are slew and capacitance after
+commit c135ef1, RTL of 04821c8). It gave SIGNOFF FAIL: 26 checks pass, and slack, clocks and electrical fail. Those three
+were then judged open against `signoff/pending` by `signoff run --only slack,clocks,electrical`,
+which the whole run had not read because the list was written while it ran. The misses are slew and capacitance after
 antenna repair, four hold and removal endpoints, core_clk port skew, and the core clock
 insertion delay, which is 5.60 ns against 3.5 ns. Each stands in `signoff/pending` with its
 figure.
