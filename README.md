@@ -96,7 +96,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-2914355 it gave 5 passed, 0 failed in 2,476 s, 2,026 s of it in synthesis, floorplan and
+1029d19 it gave 5 passed, 0 failed in 2,792 s, 2,295 s of it in synthesis, floorplan and
 timing-driven global placement, which is over the 20-minute aim.
 
 | Command | What it does |
