@@ -19,10 +19,9 @@ set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 # Tree shape
 # Every register of a clock sits at the same depth below its port: the port
 # buffer, for core_clk the trunk buffer, the branch levels, a group driver and
-# a leaf. The group driver is a
-# copy of the register's clock gate for gated registers and a clkbuf_16 for
-# the others, so gated and free registers are balanced. Each clock gate is
-# copied once for every group of its leaves.
+# a leaf. The group driver is a copy of the register's clock gate for gated
+# registers and a clkbuf_16 for the others, so gated and free registers are
+# balanced. Each clock gate is copied once for every group of its leaves.
 #
 # A clkbuf_16 leaf drives 16 flops at most within 60 um, which keeps the
 # clock-pin slew under 150 ps at the typical corner. A group driver drives 4
@@ -117,18 +116,25 @@ proc add_driver {name loads} {
     return [list [$inst findITerm A] {*}$location]
 }
 
-# Put leaves and their group drivers under free registers
-proc add_free_groups {prefix flops} {
-    global leaf_shape group_shape
+# Put clkbuf_16 leaves under registers
+# Returns the leaves' input pins as items.
+proc add_leaves {prefix flops} {
+    global leaf_shape
     set leaves {}
-    set inputs {}
     set leaf 0
-    set group 0
     foreach flop_cluster [clusters $flops $leaf_shape] {
         lappend leaves [add_driver "${prefix}_leaf_$leaf" $flop_cluster]
         incr leaf
     }
-    foreach leaf_cluster [clusters $leaves $group_shape] {
+    return $leaves
+}
+
+# Put leaves and their group drivers under free registers
+proc add_free_groups {prefix flops} {
+    global group_shape
+    set inputs {}
+    set group 0
+    foreach leaf_cluster [clusters [add_leaves $prefix $flops] $group_shape] {
         lappend inputs [add_driver "${prefix}_group_$group" $leaf_cluster]
         incr group
     }
@@ -140,19 +146,13 @@ proc add_free_groups {prefix flops} {
 # The first group stays on the original gate. Every copy takes the gate's
 # enable and test enable.
 proc add_gated_groups {prefix gate flops} {
-    global block leaf_shape group_shape
+    global block group_shape
     set gated_net [[$gate findITerm GCLK] getNet]
     set enable [[$gate findITerm GATE] getNet]
     set test_enable [[$gate findITerm SCE] getNet]
-    set leaves {}
-    set leaf 0
-    foreach flop_cluster [clusters $flops $leaf_shape] {
-        lappend leaves [add_driver "${prefix}_leaf_$leaf" $flop_cluster]
-        incr leaf
-    }
     set inputs {}
     set index 0
-    foreach leaf_cluster [clusters $leaves $group_shape] {
+    foreach leaf_cluster [clusters [add_leaves $prefix $flops] $group_shape] {
         if {$index == 0} {
             set copy $gate
             set net $gated_net
