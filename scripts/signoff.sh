@@ -36,13 +36,13 @@ fi
 
 # The sign-off command, then the project's own checks
 # Only SIGNOFF PASS counts. OPEN also exits 0, with every miss on the pending list.
-command() {
+judge() {
   signoff run signoff/fcal_port.toml > build/signoff_steps/verdict.log 2>&1
   local status=$?
   cat build/signoff_steps/verdict.log
   [ "$status" -eq 0 ] && tail -n 1 build/signoff_steps/verdict.log | grep -q "^SIGNOFF PASS"
 }
-step command command
+step command judge
 grep -E "^SIGNOFF " build/signoff_steps/command.log || echo "signoff: no verdict line"
 step floorplan make check-floorplan
 step withdrawn make check-withdrawn-final
