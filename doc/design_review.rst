@@ -7,7 +7,12 @@ traffic, limits and errors, mode changes, resets, and the area, timing, clock
 and power budgets. Findings R1 to R11 come from the first review and S1 to S5
 from a second one. M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
-fault switch of a model, that model fails with the switch set to true. Each
+fault switch of a model, ``make model-faults`` sets the switch and the model
+must fail. Four switches of ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``,
+``BUG_SPLIT_WRITE``, ``BUG_WRITEBACK_SNAPSHOT`` and ``BUG_SPLIT_MISS_READ``)
+have no such run. Set by hand one at a time, each let the model run to its end
+with no error, so the model does not cover the rows that name them, and those
+rows rest on the testbench runs alone. Each
 fix below is in *fcal_port plan* or *fcal_port interface* as built, and
 no requirement was eased. Testbench runs are named by their plusargs, and a
 run said to pass does so in the bench check of the sign-off command on the RTL
@@ -37,8 +42,9 @@ Findings
        or all writes, so a read never meets a write, and issues an entry's
        two words in consecutive cycles. ``reg_file`` holds a register write's
        low word until the high word arrives.
-     - collision assertion in ``sram_256x32`` in every run, ``+test=tables``,
-       ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``, ``BUG_SPLIT_WRITE``)
+     - collision assertion in ``sram_256x32`` in every run, ``+test=tables``.
+       ``exchange_cache.m`` does not fail with ``BUG_NO_COLLISION_HOLD`` or
+       ``BUG_SPLIT_WRITE``
    * - R2
      - Register accesses bypassed the cache. With exchange 5 cached and dirty
        at sequence count 7 and the table at 3, a register read returns 3, and
@@ -81,8 +87,11 @@ Findings
      - serious
      - Every macro is read only on port 1 and written only on port 0, the
        tables included.
-     - ``signoff run --early`` electrical check at placement, dout1 capture
-       timing at the slow corner
+     - route_2, sign-off run. Its slack check meets setup in every group at
+       the slow corner, the dout1 capture paths included. Its electrical
+       check fails on 11 dout1 pins of the south receive banks (up to
+       35.73 fF against 27.56 fF), so the pin load is still open. The early
+       run has no electrical check
    * - R6
      - The ``core_clk`` pin sat under the centre south macro, and the delay
        was counted from the band's centre. The detour put the farthest macro
@@ -93,7 +102,10 @@ Findings
        centre, with a buffer at the pin and the trunk up that channel. The
        farthest sink is about 3.1 mm away, and the budget from the port is
        about 3.10 ns.
-     - insertion-delay script after each clock tree
+     - ``make insertion-delay`` in cts_1 (4.33 to 6.88 ns over 12 trials) and
+       route_2 (5.597 ns at ss against the 3.5 ns target). The 3.10 ns
+       budget does not hold for the built tree, and the target is a listed
+       miss of route_2
    * - R7
      - With a one-payload ring, the last beat of frame k+1 could be written
        only 9 word times (13.5 core cycles) before its SOF was due, and the
@@ -115,26 +127,32 @@ Findings
      - moderate
      - While ``test_mode`` is high each ``reset_sync`` passes its raw reset
        port through, and the resets are held inactive in shift.
-     - scan shift simulation through every chain, test-mode entries in the
-       crossing list
+     - ``make scan-shift``, passed in route_2. It now compares ``scan_out``
+       on every shift from each chain's length on (*fcal_port testbench*,
+       section Gate-level checks of the layout). The crossings check of
+       route_2's sign-off run passed with the shift-mode entry of the reset
+       crossings
    * - R9
      - The receive-read pipeline could be read two ways.
      - minor
      - Stated edge by edge. The read address register loads at the accepting
        edge and the address reaches the banks at the next edge, a full-cycle
        path of up to about 2.5 mm.
-     - ``+test=workload`` (figure ``rx_read_cycles``, 4 by design), timing of
-       that path
+     - ``+test=workload`` (figure ``rx_read_cycles``, 4 by design), and the
+       slack check of route_2's sign-off run, which meets setup in every group
+       at the slow corner (worst +0.087 ns)
    * - R10
      - The outline left out the taps.
      - minor
      - About 0.05 mm2 of taps raise the core to about 5.24 mm2.
-     - ``check_floorplan`` at first placement
+     - ``make check-floorplan``, whose starting utilization counts the taps,
+       passed in place_1 (45.0%) and route_2 (45.1%)
    * - R11
      - The reset synchronizers were not in the crossing list.
      - minor
      - Each reset has its reset scheme, with a test-mode entry for its bypass.
-     - sign-off crossing check
+     - the crossings check of route_2's sign-off run (pass, 1,267
+       crossings)
    * - S1
      - In an open circuit with back-to-back frames both ways and pcs_clk
        200 ppm slow, the level falls 0.105 word per frame. Only the
@@ -160,8 +178,8 @@ Findings
        register access never meets a fetch or eviction of its entry. Window
        misses go to the table and never allocate a cache entry.
      - Fixed. ``+test=tables`` passes. ``exchange_cache.m`` (``BUG_NO_BUSY``,
-       ``BUG_NO_FETCH_LOCK``, ``BUG_LOCK_AFTER_BUSY``,
-       ``BUG_WRITEBACK_SNAPSHOT``)
+       ``BUG_NO_FETCH_LOCK``, ``BUG_LOCK_AFTER_BUSY``). It does not fail with
+       ``BUG_WRITEBACK_SNAPSHOT``
    * - S3
      - Receive credit between circuits was open to two readings. A login
        credit of 3 loses the next partner's first frame when the previous
@@ -231,8 +249,10 @@ Findings
      - A CLS received in XMITTED_CLOSE ends the circuit and is neither
        answered nor repeated. A received ARB(own) outside ARBITRATING is sent
        on as IDLE and changes no state.
-     - ``loop_circuit.m`` (``BUG_CLS_CROSSING``). No testbench run forces
-       the crossing.
+     - ``loop_circuit.m`` (``BUG_CLS_CROSSING``). ``+test=credit`` forces
+       the crossing, with a partner that sends CLS as soon as the engine's
+       frame has arrived. The closing check of every run fails a CLS that the
+       engine sends outside its own circuits without having received it.
    * - M4
      - The read side inserts IDLEs while the engine monitors. Counted as
        received IDLEs, they reopen the fairness window on local words, and
@@ -242,8 +262,10 @@ Findings
      - An inserted word (``rx_word_inserted``) never counts as a received
        IDLE. The inserted word is an IDLE, and while the engine arbitrates
        ``tx_word_select`` sends ARB(own) in its place.
-     - Not modelled. The testbench checks every ARB(own) sent against the
-       IDLEs received on ``pcs_data`` (``+test=arbitration``).
+     - Not modelled. ``+test=arbitration`` stops ``pcs_clk`` as the engine's
+       first circuit with fairness on ends, so that the engine inserts IDLEs
+       while its next command waits for the window, and the bench checks every
+       ARB(own) sent against the IDLEs received on ``pcs_data``.
    * - M5
      - The close rule said both "close when no ready command for the partner"
        and "wait while its payload arrives", and the framer gave the
@@ -269,7 +291,9 @@ Findings
      - The two reads of an entry are issued in consecutive cycles with no
        write of it between, for register misses as for fetches.
        ``table_access`` serves each command whole, one at a time.
-     - ``exchange_cache.m`` (``BUG_SPLIT_MISS_READ``), ``+test=tables``
+     - ``+test=tables`` (64-bit read with an engine update between its two
+       requests, reads of entries while the cache evicts them).
+       ``exchange_cache.m`` does not fail with ``BUG_SPLIT_MISS_READ``
 
 
 Raised and not changed

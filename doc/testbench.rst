@@ -40,6 +40,8 @@ through the chain of port models in loop order and drives the result on
 ``pcs_data``, ``pcs_k`` and ``pcs_sync``. Like a real port, the queue deletes
 a fill word between frames when more than 10 words wait and sends IDLE when
 fewer than 4 wait, so the loop keeps running when ``pcs_clk`` is 200 ppm off.
+A test can hold ``ser_ready`` low for a few cycles or stop ``pcs_clk``, which
+freezes the loop model with it.
 
 Each port model has its own port name, hard AL_PA and previous AL_PA, and it
 follows the same rules as the engine:
@@ -51,12 +53,16 @@ follows the same rules as the engine:
   sent only while it holds credit,
 - closing, the responder never first.
 
-A test can hold a model's R_RDYs, give them one at a time, send a frame
-without credit, open with a replicate OPN, or mark a model port as inactive,
-which makes it a plain repeater. Error injection sits in the last port before
-the engine. A frame can carry a CRC error, a code violation, a word with
+A test can hold a model's R_RDYs, give them one at a time, give it up to 12
+receive buffers, send a frame without credit, open with a replicate OPN, make
+a responder close as soon as a frame has arrived, or mark a model port as
+inactive, which makes it a plain repeater. A model port can also set the
+bitmap bits below a given bit in every LIPA, LIHA and LISA it passes, for
+ports that are not modelled. Error injection sits in the last port before the
+engine. A frame can carry a CRC error, a code violation, a word with
 ``pcs_sync`` low, an ordered set inside it, a short or long length or a
-foreign D_ID. Words can also be injected between frames.
+foreign D_ID, and words can follow its EOF at once. Words can also be
+injected between frames.
 
 
 Host models
@@ -127,6 +133,9 @@ every run.
        within 28. The level is judged only when a word that is never deleted
        is at the front of the checker's queue, because inside a run of fill
        words the checker cannot tell a deleted fill word from a repeated one.
+       While a test has stopped ``pcs_clk`` inside a frame, an IDLE may also
+       stand inside the frame, for the code violation that the empty buffer
+       gives.
    * - Arbitration
      - ARB(own) only with a command whose payload is complete, and with
        fairness on only after an IDLE has come by since the engine's last
@@ -135,6 +144,10 @@ every run.
        that arrives on ``pcs_data`` while it arbitrates. The words already in
        the elasticity buffer and repeat path may then still leave as
        ARB(own), for as many slots as those can hold (28).
+   * - Closing
+     - Outside its own circuits the engine sends a CLS only in place of one it
+       has received, so a CLS answered or repeated after the circuit has
+       ended fails the run.
    * - Loop initialization
      - Every init frame the engine forwards or originates equals the
        received frame after the engine's own update. The engine forwards
@@ -159,8 +172,9 @@ Runs
 ====
 
 Run times are the wall times that Verilator reports for each run in the bench
-check of the sign-off command on the RTL. All twelve pass there and take about
-15 s together.
+check of ``make function`` on the frozen RTL with this bench. All twelve pass
+there and take 14.3 s together. The times vary by a few tenths of a second
+from run to run with the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +186,7 @@ check of the sign-off command on the RTL. All twelve pass there and take about
    * - ``+test=workload``
      - Two-port loop, 15 frames out and 12 in with 2,048-byte payloads in one
        circuit, host at the stated response. Prints the three figures.
-     - 0.7
+     - 1.2
    * - ``+test=init``
      - A three-port loop with a hard port at 08, in which the engine, with
        a soft AL_PA, becomes master by port name and takes 01 in LISA.
@@ -182,61 +196,83 @@ check of the sign-off command on the RTL. All twelve pass there and take about
        repeated by the engine as a non-master. A full loop that leaves the
        engine not participating while a command waits, and the command sent
        after the next initialization. A two-port loop. A soft claim with
-       AL_PA 00 free, which must take 01. CONTROL.enable cleared.
-     - 0.7
+       AL_PA 00 free, which must take 01. Thirteen soft claims with every
+       lower bit taken, at bitmap bits 7, 15, 16, 23, 31, 39, 48, 55, 71, 80,
+       103, 112 and 127, so that the lowest clear bit falls at offsets 7, 15,
+       16, 23 and 31 of the four bitmap words. CONTROL.enable cleared.
+     - 2.1
    * - ``+test=arbitration``
      - A higher-priority port winning while the engine arbitrates,
-       hand-over between destinations with fairness on, the same with
-       fairness off, an OPN for the engine while it arbitrates.
-     - 0.3
+       hand-over between destinations with fairness on, with ``pcs_clk``
+       stopped for 60 core cycles as the first circuit ends, so that the
+       engine inserts IDLEs while its next command waits for the window and
+       must not arbitrate on them. The same with fairness off, an OPN for the
+       engine while it arbitrates.
+     - 0.2
    * - ``+test=credit``
      - A login entry with every reserved bit set and no R_RDY for 300 word
        times, zero-credit waits with one partner buffer, two R_RDYs 0 to 12
        word times apart around the engine's SOF, buffers full with a frame
        without credit, a new circuit with all buffers held, one R_RDY per
-       released buffer and the lowest free buffer first, replicate OPN.
+       released buffer and the lowest free buffer first, replicate OPN. A
+       partner with 12 receive buffers that frees none for 1,500 word times,
+       so that all 10 frames must go on the 12 R_RDYs of the open and the
+       transmit credit passes 8. A partner that sends CLS as soon as the
+       engine's frame has arrived, so that the two CLSs cross and the engine
+       must end the circuit without a second CLS.
      - 0.5
    * - ``+test=exchange``
      - 64 exchanges interleaved, each a command out and two data frames
        back, so a cache of 16 to 48 entries evicts. RX_ID learning, each notice
        status bit, OX_ID above 127 and an invalid entry, commands on an
        invalid exchange and an invalid login, every entry read back.
-     - 0.6
+     - 0.8
    * - ``+test=errors``
      - CRC error, code violation, ``pcs_sync`` low, an ordered set inside,
        5 and 520 data words and a foreign D_ID, each between good frames.
        Unknown ordered sets and code violations outside frames against
        COUNT_UNKNOWN. ``pcs_clk`` stopped inside a frame (elastic error).
        A CRC error in the last frame of a circuit, counted once the circuit
-       has closed. IRQ_STATUS write-one-to-clear.
-     - 0.2
+       has closed. Two bad frames, one with a wrong CRC and one of 5 data
+       words, each followed at once by data words and a second EOF that would
+       make it good if it were still open. Their last word before the EOF
+       carries the EOF's own bits, so the CRC after the extra words comes out
+       good whether or not a receiver counts the EOF in that word's place.
+       ``ser_ready`` is held low for 3 cycles inside each, and MRKs follow the
+       extra words, so that the elasticity buffer inserts no IDLE behind the
+       EOF. IRQ_STATUS write-one-to-clear.
+     - 0.4
    * - ``+test=repeat_fast``
      - Receive clock 200 ppm fast. 24 frames between two other ports through
        the engine while it does not participate, then again while it
        participates, with unknown ordered sets and MRK between frames. Fill
-       words must be deleted.
-     - 1.4
+       words must be deleted. Then ``pcs_clk`` stopped for 80 core cycles
+       inside each of six repeated frames, each stop a core cycle later than
+       the one before, so that the buffer runs empty at another slot phase.
+       The engine must send IDLE for the empty buffer and never a word it has
+       not received, and each of the six frames must arrive broken.
+     - 1.5
    * - ``+test=repeat_slow``
      - As ``repeat_fast`` with the receive clock 200 ppm slow. IDLEs must be
        inserted.
-     - 1.7
+     - 1.5
    * - ``+test=open_slow``
      - As ``workload`` in an open circuit with back-to-back frames both
        ways, 80 frames in and 83 out, and the receive clock 200 ppm slow. No
        frame may be bad and no elastic error may be set.
-     - 4.1
+     - 2.8
    * - ``+test=tables``
      - A register write of an entry swept across a command's fetch and
        across a received frame's update, a 64-bit read with an update between
        its two requests, reads and writes of dirty entries while the cache
        evicts them, a login entry rewritten while commands resolve it.
-     - 1.1
+     - 0.9
    * - ``+test=resets``
      - Random inputs and random reset timing from the start, each reset in
        each of 14 ``reg_clk`` cycles of a register write, then each reset
        alone and all together in mid-traffic at 190 ns, with a register read,
        a command and a buffer read in the first cycle after each reset ends.
-     - 1.6
+     - 1.2
    * - ``+test=registers``
      - Reset values of every register, read-write patterns and reserved
        bits, writes to read-only registers, unused addresses, byte address
@@ -245,7 +281,7 @@ check of the sign-off command on the RTL. All twelve pass there and take about
        low-word read of the neighbouring entry in both windows, every
        interrupt cause with IRQ_ENABLE and ``reg_irq``, register accesses at
        line rate.
-     - 2.1
+     - 1.4
 
 
 Figures
@@ -292,45 +328,92 @@ Mutants
 The mutants check of the sign-off command inverts or sticks one bit of one
 operator, condition, constant or register of the RTL at a time and runs the
 bench against each mutant. It requires 26 of 30 mutants drawn over all modules
-and 14 of 20 drawn in control logic to be caught. In its last run the bench
-caught 26 of 30 and 18 of 20, after four drawn mutants had been proved
-equivalent and replaced. The survivors below are open. Each needs a better
-test, and the design is not changed to remove it.
+and 14 of 20 drawn in control logic to be caught. In the mutants check of
+``make function`` on the frozen RTL with this bench, the bench caught 29 of
+30 and 19 of 20, after four drawn mutants had been proved equivalent and
+replaced. The table lists the six that had survived the run before, with the
+test that now catches each or the reason that none can.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 28 50
 
    * - Place
      - Mutant
-     - Test needed
+     - Caught by
    * - ``exchange_engine``, ``login_valid``
-     - load from the login entry held, so the flag keeps its last value
-     - a command to an invalid login right after one to a valid login
+     - the flag's hold value stuck at 0, so the flag is 1 only in the cycle
+       after the login entry has been read
+     - Not caught, and no test at the ports can catch it. The flag is read
+       only in CALCULATE. A transmit with a valid exchange entry enters
+       CALCULATE from LOGIN_WAIT, in the very cycle after the load, and a
+       transmit with an invalid entry reads the flag only under ``known`` at
+       0, so ``ok`` and the store come out the same. Receive and window
+       operations never use it. The check's proof stopped at its limit of 8
+       cycles, so the mutant stays a survivor.
    * - ``async_fifo``, read level
      - read-enable term of the read side's level stuck, so the level is not
        lowered for the word just read
-     - a case in which the read side's level one word high changes an
-       insertion or the level at which a word is read
+     - ``+test=repeat_slow`` and ``+test=repeat_fast``, ``pcs_clk`` stopped
+       inside repeated frames. When the last word is read in the first of two
+       adjacent slots, the read side reads the empty entry and goes on
+       reading stale ones, and words that were never received leave on
+       ``ser_data`` in place of the IDLEs for the empty buffer. The mutant
+       fails ``repeat_slow`` and hangs ``repeat_fast``.
    * - ``credit_control``, ``transmit_credit``
      - bit 3 stuck at 0 on decrement
-     - a transmit credit of 9 or more, which never occurs in the runs
+     - ``+test=credit``, twelve receive buffers at the partner. A SOF sent
+       with a credit of 9 or more takes 9 instead of 1, so only 6 of the 10
+       frames go on the 12 R_RDYs, and the engine holds a ready frame while
+       the shadow credit is above 0.
    * - ``loop_init``, ``lowest_offset``
      - one bit of one multiplexer of the lowest-clear-bit search in LISA
        stuck at 1
-     - soft claims whose lowest clear bit falls at more offsets of a bitmap
-       word
+     - ``+test=init``, soft claims with every lower bit taken. The stuck bit
+       moves a lowest clear bit at offset 7, or at offsets 16 to 23, up by 8
+       in its word, so the engine claims the wrong bit in LISA at bits 7, 16,
+       23, 39, 48, 55, 71, 80, 103 and 112.
    * - ``loop_init``, ``buffer_write``
-     - frame term stuck at 1, so words other than an init frame's data words
-       can be stored
-     - a case in which such a word would change a stored init frame that is
-       then forwarded
+     - frame term stuck at 1, so the word on the bus in every cycle can be
+       stored
+     - Not caught, and no test at the ports can catch it. Without the term
+       the buffer is still written only at the entry after the last data word
+       stored, which the next data word of the frame overwrites. The entry
+       left after a good frame lies beyond its payload, which is all that is
+       forwarded, and a LIRP or LILP leaves none, because its count ends past
+       the 33 entries. A frame cut short is never forwarded, and the SOF of
+       the next frame resets the count before anything is read from the
+       buffer. The stray write comes one word ahead of the next frame's own
+       write of the same entry, so it could reach a forwarded frame only if a
+       new frame followed the EOF of the one being forwarded with almost no
+       fill word between. This rests on reading the RTL, and the bench sends
+       no init frames that close together.
    * - ``rx_framer``, ``frame_bad``
      - bad-length-or-CRC term at the EOF stuck at 0
-     - a frame that only this term marks bad. A CRC error in the last frame
-       of a circuit does not catch it, because the fill word after the EOF
-       marks the frame bad one word later with the same outcome at the
-       ports, so the mutant may change nothing that the ports show
+     - ``+test=errors``, bad frames judged at their EOF. The mutant keeps each
+       frame open past its EOF, takes the data words after it into the frame
+       and gives a notice for both frames, which have none.
+
+Each mutant can be repeated by hand from its patch in ``tests/cases``
+(``mutant_login_valid.patch``, ``mutant_read_level.patch``,
+``mutant_transmit_credit.patch``, ``mutant_lowest_offset.patch``,
+``mutant_buffer_write.patch`` and ``mutant_frame_bad.patch``). Apply it with
+``patch -p1`` to a copy of ``rtl/`` under ``build/``, remove the copy's
+assertions as the mutants check does, and build the bench on the copy with the
+sign-off command's Verilator options. On such copies the four caught mutants
+failed the runs named above, in the checks named there, and every other run
+passed. The two survivors passed all twelve runs. The real RTL passed all
+twelve.
+
+The closing check and the fairness stop were each seen to fail once on a bad
+variant of the RTL, also kept in ``tests/cases``. With
+``cls_answered.patch`` the engine answers a CLS that it receives in
+XMITTED_CLOSE, and ``+test=credit`` fails at the first close with "DUT sent a
+CLS outside a circuit that it had not received". With
+``inserted_idle_fairness.patch`` an inserted IDLE opens the fairness window,
+and ``+test=arbitration`` fails on "DUT arbitrated before an IDLE came by since
+its last circuit (fairness)" right after the stop and on the order of the
+circuits.
 
 
 Options for debugging
@@ -374,6 +457,17 @@ What the bench leaves out
   receives LIP.
 - The collision rule on the ten macros is asserted in ``sram_256x32``, not
   in the bench.
+- A partner gives at most 12 R_RDYs at an open. The interface states no
+  largest partner credit, and the engine's count holds 15.
+- The CLS crossing and the IDLEs inserted while the fairness window is closed
+  are each forced at one timing only.
+- The bad frames judged at their EOF test the EOF rule only if the
+  elasticity buffer inserts no IDLE behind the EOF, which the ports do not
+  show. The mutant of that rule failed the phase, but the phase cannot tell
+  by itself whether it still meets that case.
+- In long runs of fill words the repeat checker may take a repeated fill word
+  for an insertion and later for a deletion, so its counts of insertions and
+  deletions, and the level it prints, are only approximate there.
 
 
 Gate-level checks of the layout
@@ -398,8 +492,9 @@ it. ``ICARUS_BIN`` names another Icarus folder.
        flop's SCD to ``scan_out``, and checks that each flop's clock comes
        from its chain's port. Then shifts a 31-bit pseudo-random pattern
        through every chain at 20 MHz with ``test_mode`` and ``scan_en`` high
-       and the resets inactive, and compares every flop after every shift
-       with a shift-register model in the traced order, and ``scan_out`` too.
+       and the resets inactive, for twice the longest chain, and compares
+       every flop and ``scan_out`` with a shift-register model in the traced
+       order, as set out below.
      - ``tests/cases/scan_swap.tcl`` swaps two flops of chain 3 in a copy of
        the netlist
    * - ``make four-state``
@@ -414,8 +509,21 @@ it. ``ICARUS_BIN`` names another Icarus folder.
      - ``tests/cases/four_state_no_core_reset.args`` never asserts the core
        reset
 
-The shift runs the longest chain's length plus 200 cycles, so the pattern
-leaves ``scan_out`` of the six core chains only for the last 200 shifts,
-while every flop is compared on every shift. The four-state case of a reset
-that is held and never released passes, because the held reset keeps the
-outputs known, so the bad case is a reset that never comes.
+Each chain's model starts with unknown content, and a flop or ``scan_out`` is
+compared after a shift whenever the model holds a pattern bit there. Every flop
+is therefore compared after every shift from the one that brings it its first
+pattern bit, and ``scan_out`` after every shift from the chain's length on. The
+run lasts twice the longest chain, so the pattern leaves ``scan_out`` whole on
+every chain. The script's last line states this rule and the least number of
+``scan_out`` comparisons a chain had, and the script fails a chain whose count
+falls short. On the flow's final netlist, whose chains have the lengths of
+route_2 (1,424 flops on five core chains, 1,423 on the sixth, 648 and 85), the
+run shifted 2,848 times and compared ``scan_out`` on 1,425 or 1,426 shifts of
+the core chains and on 2,201 and 2,764 shifts of the ``pcs_clk`` and
+``reg_clk`` chains. It passed in 196 s of simulation, about 3.6 minutes in
+all. The swapped-flop case failed on chain 3, at flops 100 and 900, in 246 s
+of simulation.
+
+The four-state case of a reset that is held and never released passes,
+because the held reset keeps the outputs known, so the bad case is a reset that
+never comes.

@@ -118,11 +118,13 @@ dict for {number chain} $chains {
 }
 gate_sim::write_file [file join $out chains.svh] "[join $lines \n]\n"
 
-# Shift through the longest chain and 200 cycles more
-# Every flop is compared after every shift, so the pattern need not leave
-# the longest chains whole, which halves the run.
-set cycles [expr {$longest + 200}]
-puts "$tag: shifting $cycles cycles, the longest chain ($longest flops) and 200 more"
+# Shift through the longest chain twice
+# A flop or scan_out is compared once the shift-register model, whose first
+# content is unknown, holds a pattern bit there. scan_out is therefore compared
+# on every shift from its chain's length on, which is at least one chain length
+# of shifts on every chain.
+set cycles [expr {2 * $longest}]
+puts "$tag: shifting $cycles cycles, twice the longest chain ($longest flops)"
 
 gate_sim::compile $tag $out [list -Pscan_shift_tb.cycles=$cycles \
     [file join $gate_sim::root tests scan scan_shift_tb.sv] $netlist]
@@ -138,13 +140,22 @@ foreach line $lines {
         dict set named $number,$position 1
         puts "$tag: chain $number, flop $position is [regsub -all {\\(.)} [lindex [dict get $chains $number flops] $position] {\1}]"
     }
-    if {[regexp {^scan_shift: chain (\d+), (\d+) flops, pass} $line -> number length]} {
-        if {$length != [dict get $chains $number length]} { incr failed }
+    if {[regexp {^scan_shift: chain (\d+), (\d+) flops, pass, scan_out compared on (\d+) shifts} $line \
+            -> number length compared]} {
+        if {$length != [dict get $chains $number length] || $compared != $cycles - $length + 1} {
+            puts "$tag: chain $number compared scan_out on $compared shifts, not [expr {$cycles - $length + 1}]"
+            incr failed
+            continue
+        }
         lappend passed $number
+        dict set chains $number compared $compared
     }
     if {[string match "*FAIL*" $line]} { incr failed }
 }
 if {$failed || [lsort -integer $passed] ne {0 1 2 3 4 5 6 7} || "scan_shift: PASS" ni $lines} {
     gate_sim::fail $tag "[expr {8 - [llength $passed]}] of 8 chains failed"
 }
-puts "$tag: PASS, 8 chains shifted through $netlist"
+set least [tcl::mathfunc::min {*}[lmap number [dict keys $chains] {dict get $chains $number compared}]]
+puts "$tag: PASS, 8 chains shifted $cycles times through $netlist, every flop compared after every\
+    shift from the one that brought it a pattern bit, every scan_out on every shift from its chain's\
+    length on (at least $least shifts a chain)"

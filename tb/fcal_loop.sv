@@ -25,6 +25,8 @@ package fcal_loop;
     logic [7:0] hard_alpa;
     bit hard;
     bit claim_everything;
+    // bitmap bits 1 to taken_below - 1 stand for ports that are not modelled
+    int taken_below;
     bit fair = 1;
     bit window_open = 1;
     bit arbitrate_enable = 1;
@@ -81,6 +83,11 @@ package fcal_loop;
     bit open_replicate;
     bit open_request;
     logic [7:0] open_destination;
+    // as responder, close at once after each frame received
+    bit close_at_eof;
+    bit close_now;
+    bit closed_first;
+    int closes_crossed;
     logic [7:0] fill_state = 8'h5A;
 
     function new(string name_label, logic [63:0] name_value);
@@ -280,6 +287,7 @@ package fcal_loop;
         if (claim_everything) begin
           for (n = 1; n < 128; n++) map = bitmap_set(map, n);
         end
+        for (n = 1; n < taken_below && n < 128; n++) map = bitmap_set(map, n);
         for (int i = 0; i < 4; i++) p[1 + i] = map[i];
         if (p[0] == CODE_LISA) alpa_map = map;
       end
@@ -429,6 +437,8 @@ package fcal_loop;
       tx_credit = 0;
       promised = 0;
       close_requested = 0;
+      close_now = 0;
+      closed_first = 0;
       quiet = 0;
       gap = min_gap;
       gap_fills = 2;
@@ -463,11 +473,15 @@ package fcal_loop;
 
     // open circuit: receive, then originate
     function word_t circuit_step(word_t in, kind_t kind);
-      if (collect(in, kind)) frame_received(rx_current);
-      else if (!rx_in_frame) begin
+      if (collect(in, kind)) begin
+        frame_received(rx_current);
+        if (close_at_eof && state == ST_OPENED) close_now = 1;
+      end else if (!rx_in_frame) begin
         if (kind == KIND_R_RDY) tx_credit++;
         if (kind == KIND_CLS) begin
           if (state == ST_XMIT_CLOSE) begin
+            if (closed_first) closes_crossed++;
+            closed_first = 0;
             end_circuit();
             return W_IDLE;
           end
@@ -513,6 +527,13 @@ package fcal_loop;
       end
       if (close_requested && state != ST_XMIT_CLOSE) begin
         end_circuit();
+        return W_CLS;
+      end
+      if (close_now) begin
+        close_now = 0;
+        closed_first = 1;
+        state = ST_XMIT_CLOSE;
+        gap++;
         return W_CLS;
       end
       if (state != ST_XMIT_CLOSE && rrdy_owed()) begin

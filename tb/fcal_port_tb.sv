@@ -224,6 +224,8 @@ module fcal_port_tb;
   bit circuit_partner_known = 0;
   bit dut_cls_sent = 0;
   bit partner_cls_seen = 0;
+  bit partner_cls_after_dut = 0;
+  int cls_to_repeat = 0;
   int circuits_opened = 0;
   int circuits_accepted = 0;
   int tx_credit_shadow = 0;
@@ -238,6 +240,7 @@ module fcal_port_tb;
   bit access_window = 1;
   int ser_gap = 6;
   int ser_gap_min = 1000;
+  int ser_pause = 0;
 
   // expected counts and interrupt bits
   int unsigned expect_rx_frames = 0;
@@ -324,6 +327,8 @@ module fcal_port_tb;
   int rc_idle_undo = 0;
   bit rc_undo_window [$];
   bit rc_enable = 1;
+  bit rc_underrun = 0;
+  int rc_underruns = 0;
 
   // initialization checker
   bit init_master = 0;
@@ -499,6 +504,11 @@ module fcal_port_tb;
       rc_pop();
       return 1;
     end
+    // An empty buffer inside a frame gives a code violation, which is sent as IDLE.
+    if (o == W_IDLE && rc_out_in_frame && rc_underrun) begin
+      rc_underruns++;
+      return 1;
+    end
     // An inserted IDLE leaves as ARB(own) while the DUT arbitrates.
     if ((o == W_IDLE || (o == arb_word(dut_alpa) && dut_participating && dut_phase == PHASE_MONITOR)) && !rc_out_in_frame) begin
       rc_insertions++;
@@ -533,6 +543,7 @@ module fcal_port_tb;
     end
     if (rc_words.size() == 0) begin
       if (o == W_IDLE && !rc_out_in_frame) rc_insertions++;
+      else if (o == W_IDLE && rc_underrun) rc_underruns++;
       else begin
         fail($sformatf("repeat: %s on ser was never received", word_name(o)));
         rc_stop();
@@ -932,10 +943,14 @@ module fcal_port_tb;
       end
       KIND_OPN: if (dut_phase == PHASE_MONITOR && dut_participating && w[15:8] == dut_alpa) open_circuit(0, w[7:0]);
       KIND_CLS: begin
+        if (dut_phase == PHASE_MONITOR || dut_phase == PHASE_OFF) cls_to_repeat++;
         if (dut_phase == PHASE_CIRCUIT) begin
           if (circuit_opener) access_window = 0;
           partner_cls_seen = 1;
-          if (dut_cls_sent) close_circuit();
+          if (dut_cls_sent) begin
+            partner_cls_after_dut = 1;
+            close_circuit();
+          end
         end
         if (dut_phase == PHASE_INIT && init_master && init_cls_sent) init_done();
       end
@@ -1077,6 +1092,13 @@ module fcal_port_tb;
         dut_cls_sent = 1;
         owed_since = -1.0;
         if (partner_cls_seen) close_circuit();
+      end else if (dut_phase == PHASE_MONITOR || dut_phase == PHASE_OFF) begin
+        // Outside its own circuits the DUT only repeats CLS.
+        cls_to_repeat--;
+        if (cls_to_repeat < 0) begin
+          fail("DUT sent a CLS outside a circuit that it had not received");
+          cls_to_repeat = 0;
+        end
       end
       KIND_R_RDY: if (dut_phase == PHASE_CIRCUIT) begin
         owed_idles = 0;
@@ -1384,7 +1406,8 @@ module fcal_port_tb;
     word_t w;
     core_cycle++;
     if (random_inputs) noise_core <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    drive_ser_ready <= (core_cycle % 3) != 0;
+    drive_ser_ready <= (core_cycle % 3) != 0 && ser_pause == 0;
+    if (ser_pause > 0) ser_pause--;
     if (ser_ready === 1'b1) slot_count++;
 
     // reset behaviour
@@ -1784,6 +1807,7 @@ module fcal_port_tb;
     init_frames_sent = 0;
     irq_must = 5'b0;
     irq_may = 5'b00100;
+    cls_to_repeat = 0;
     pcs_in_frame = 0;
     ser_in_frame = 0;
     line_in.delete();
@@ -2036,6 +2060,7 @@ module fcal_port_tb;
     loop_port one;
     loop_port two;
     tx_command c;
+    int soft_claim_bits [13] = '{7, 15, 16, 23, 31, 39, 48, 55, 71, 80, 103, 112, 127};
     one = add_port("port hard 08", 64'h2000_0000_0000_0010, 8'h08);
     two = add_port("port soft", 64'h2000_0000_0000_0020, 8'h00);
     two.hard = 0;
@@ -2103,6 +2128,18 @@ module fcal_port_tb;
     reinit("soft 01");
     if (dut_alpa != 8'h01) fail($sformatf("soft 01: DUT took %02h, expected 01 (00 is never claimed)", dut_alpa));
 
+    // Each bit stands at another offset of its bitmap word, and every bit below it is taken, so
+    // the search must pass over whole words as well as over the low bits of its own word.
+    note("phase: soft claims with every lower bit taken, at offsets 7 to 31 of the bitmap words");
+    foreach (soft_claim_bits[i]) begin
+      two.taken_below = soft_claim_bits[i];
+      reinit($sformatf("soft claim at bit %0d", soft_claim_bits[i]));
+      if (dut_alpa != ALPA_LIST[soft_claim_bits[i] - 1])
+        fail($sformatf("soft claim at bit %0d: DUT took %02h, expected %02h", soft_claim_bits[i], dut_alpa,
+                       ALPA_LIST[soft_claim_bits[i] - 1]));
+    end
+    two.taken_below = 0;
+
     note("phase: CONTROL.enable cleared, DUT repeats");
     reg_write_word(A_CONTROL, 32'h4);
     core_wait(200);
@@ -2118,6 +2155,7 @@ module fcal_port_tb;
     loop_port low;
     loop_port high;
     int mark;
+    int idles_sent;
     low = add_port("low E8", 64'h2000_0000_0000_00E8, 8'hE8);
     high = add_port("high 01", 64'h2000_0000_0000_0001, 8'h01);
     start_clocks_and_reset();
@@ -2147,6 +2185,23 @@ module fcal_port_tb;
     tx_queue.push_back(make_command(2, 8'h01, 64, 0));
     while (circuit_log.size() == mark) @(posedge core_clk);
     for (int i = 0; i < 2; i++) low.outgoing.push_back(make_frame(8'hE8, 8'h01, 110 + i, 8'h01, 64, 16'(i), 0, 16'h0, 0));
+
+    // The receive clock stops as the first circuit ends, so the DUT inserts IDLEs while its next
+    // command waits for the fairness window. An inserted IDLE must not open the window.
+    while (dut_phase != PHASE_CIRCUIT) @(posedge core_clk);
+    while (dut_phase == PHASE_CIRCUIT) @(posedge core_clk);
+    pcs_stopped = 1;
+    if (access_window) fail("fairness on: an IDLE arrived before the receive clock stopped, so the window test did not run");
+    dut_arb_seen = 0;
+    idles_sent = 0;
+    repeat (60) begin
+      @(posedge core_clk);
+      if (ser_valid === 1'b1 && ser_ready === 1'b1 && {ser_k, ser_data} == W_IDLE) idles_sent++;
+    end
+    pcs_stopped = 0;
+    if (dut_arb_seen) fail("fairness on: DUT arbitrated on inserted IDLEs while the receive clock was stopped");
+    if (idles_sent < 20) fail($sformatf("fairness on: only %0d IDLEs sent while the receive clock was stopped", idles_sent));
+    note($sformatf("fairness on: %0d IDLEs inserted while the receive clock was stopped, no arbitration", idles_sent));
     wait_traffic("fairness on", 300.0);
     wait_circuit_closed("fairness on");
     expect_order("fairness on", mark, '{"DUT>e8", "e8>01", "DUT>01", "DUT>e8"});
@@ -2217,6 +2272,26 @@ module fcal_port_tb;
     target.rx_free = 3;
     target.release_delay = 64;
 
+    // The partner frees no buffer until long after the last frame, so every frame goes on the
+    // credit of the R_RDYs sent at the open.
+    note("phase: twelve receive buffers at the partner, transmit credit above 8");
+    target.rx_buffers = 12;
+    target.rx_free = 12;
+    target.release_delay = 1500;
+    mark = tx_frames_sent;
+    for (int i = 0; i < 10; i++) tx_queue.push_back(make_command(3, 8'h01, 32, 0));
+    wait_phase(PHASE_CIRCUIT, "large credit");
+    repeat (1000) @(posedge pcs_clk);
+    if (tx_frames_sent - mark != 10)
+      fail($sformatf("large credit: %0d of 10 frames sent on 12 R_RDYs", tx_frames_sent - mark));
+    wait_traffic("large credit", 200.0);
+    wait_circuit_closed("large credit");
+    deadline = $realtime + 100000.0;
+    while (target.release_at.size() > 0 && $realtime < deadline) @(posedge core_clk);
+    target.rx_buffers = 3;
+    target.rx_free = 3;
+    target.release_delay = 64;
+
     note("phase: two R_RDYs 0 to 12 word times apart around the DUT's SOF");
     target.manual_rrdy = 1;
     target.rrdy_manual = 0;
@@ -2275,6 +2350,25 @@ module fcal_port_tb;
     wait_traffic("replicate", 200.0);
     wait_circuit_closed("replicate");
     target.open_replicate = 0;
+
+    // The partner sends CLS as soon as the DUT's one frame has arrived, so its CLS reaches the DUT
+    // after the DUT's own has left. The DUT must end the circuit without a second CLS.
+    note("phase: CLS crossing CLS, the partner closes first as the DUT closes");
+    target.close_at_eof = 1;
+    mark = target.closes_crossed;
+    partner_cls_after_dut = 0;
+    tx_queue.push_back(make_command(0, 8'h01, 16, 0));
+    wait_traffic("CLS crossing", 100.0);
+    wait_circuit_closed("CLS crossing");
+    core_wait(300);
+    target.close_at_eof = 0;
+    if (target.closes_crossed == mark || !partner_cls_after_dut)
+      fail($sformatf("CLS crossing: the two CLSs did not cross (partner first %0d, DUT's left first %0d)",
+                     target.closes_crossed - mark, partner_cls_after_dut));
+    else note("CLS crossing: the partner's CLS left before the DUT's arrived and reached pcs after the DUT's left");
+    tx_queue.push_back(make_command(0, 8'h01, 16, 0));
+    wait_traffic("after the crossing", 100.0);
+    wait_circuit_closed("after the crossing");
     check_counters("credit");
     check_all_entries("credit");
   endtask
@@ -2349,6 +2443,7 @@ module fcal_port_tb;
   task automatic test_errors();
     loop_port target;
     frame f;
+    data_queue_t words;
     logic [31:0] unknown_before;
     logic [31:0] unknown_after;
     int unknown_mark;
@@ -2387,6 +2482,40 @@ module fcal_port_tb;
     wait_traffic("bad frames", 300.0);
     wait_circuit_closed("bad frames");
     check_counters("bad frames");
+
+    // The data words after each EOF would make the frame good if it were still open, so the
+    // frame must be judged at its own EOF. The last data word before the EOF carries the EOF's own
+    // bits, so the CRC comes out good whether or not a receiver counts the EOF in that word's place.
+    // Two slots paused inside the frame raise the elasticity level, and MRKs after those words hold
+    // back fill word deletion, so that no IDLE is inserted between the EOF and the words after it.
+    note("phase: bad frames judged at their EOF, with words after it that would complete them");
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0) begin
+        f = make_frame(target.alpa, dut_alpa, 1, 8'h01, 32, 16'h0, 0, 16'h0, 0);
+        f.payload[31] = W_EOFN[31:0];
+        words = f.body();
+        if (crc32_words(words[0:36]) == words[37]) f.payload[30] = ~f.payload[30];
+        words = f.body();
+        f.cut_words = 1;
+        f.after_eof = '{data_word(crc32_words(words)), W_EOFN};
+      end else begin
+        f = make_frame(target.alpa, dut_alpa, 2, 8'h01, 0, 16'h0, 0, 16'h0, 0);
+        f.header.ox_id = W_EOFN[31:16];
+        f.header.rx_id = W_EOFN[15:0];
+        words = f.body();
+        f.cut_words = 2;
+        f.after_eof = '{data_word(words[5]), data_word(crc32_words(words)), W_EOFN};
+      end
+      for (int i = 0; i < 6; i++) f.after_eof.push_back(mrk_word(8'h44, target.alpa));
+      target.outgoing.push_back(f);
+      while (!(pcs_in_frame && pcs_frame.data.size() >= 3)) @(posedge core_clk);
+      ser_pause = 3;
+      wait_traffic("judged at the EOF", 100.0);
+    end
+    target.outgoing.push_back(partner_data(target, 0, 16, 0));
+    wait_traffic("judged at the EOF", 100.0);
+    wait_circuit_closed("judged at the EOF");
+    check_counters("judged at the EOF");
 
     note("phase: unknown ordered sets and code violations outside frames");
     reg_read_word(A_COUNT_UNKNOWN, unknown_before);
@@ -2469,6 +2598,9 @@ module fcal_port_tb;
     loop_port one;
     loop_port two;
     int frames;
+    int underruns_before;
+    int broken_frames;
+    realtime deadline;
     frames = frame_count > 0 ? frame_count : 24;
     one = add_port("port 01", 64'h3000_0000_0000_0001, 8'h01);
     two = add_port("port 02", 64'h3000_0000_0000_0002, 8'h02);
@@ -2504,6 +2636,38 @@ module fcal_port_tb;
     if (pcs_ppm >= 100 && rc_deletions == 0) fail("receive clock fast but no fill word was deleted");
     if (pcs_ppm <= -100 && rc_insertions == 0) fail("receive clock slow but no IDLE was inserted");
     reg_expect(A_IRQ_STATUS, 32'h0, 32'h12, "no elastic error");
+
+    // Each stop starts a few core cycles later, so the buffer runs empty at another slot phase.
+    note("phase: receive clock stopped inside repeated frames, buffer run empty");
+    while (line_in_frame || one.rx_in_frame) @(posedge core_clk);
+    core_wait(20);
+    check_model_frames("participating, last frames");
+    two.min_gap = 24;
+    for (int stop = 0; stop < 6; stop++) begin
+      underruns_before = rc_underruns;
+      two.outgoing.push_back(make_frame(two.alpa, one.alpa, 80 + stop, 8'h01, 128, 16'h0, 0, 16'h0, 1));
+      while (!(pcs_in_frame && pcs_frame.data.size() > 60)) @(posedge core_clk);
+      core_wait(stop);
+      rc_underrun = 1;
+      pcs_stopped = 1;
+      irq_event(IRQ_ELASTIC);
+      core_wait(80);
+      pcs_stopped = 0;
+      while (pcs_in_frame) @(posedge core_clk);
+      core_wait(40);
+      rc_underrun = 0;
+      if (rc_underruns == underruns_before) fail($sformatf("receive clock stop %0d: no IDLE sent for the empty buffer", stop));
+      wait_traffic("receive clock stopped", 100.0);
+      deadline = $realtime + 20000.0;
+      while (one.received_log.size() == 0 && $realtime < deadline) @(posedge core_clk);
+      foreach (one.received_log[i]) begin
+        if (!one.received_log[i].crc_good() || one.received_log[i].ordered_set) broken_frames++;
+      end
+      one.received_log.delete();
+    end
+    two.min_gap = 6;
+    note($sformatf("receive clock stopped: %0d IDLEs sent for the empty buffer, %0d frames broken", rc_underruns, broken_frames));
+    if (broken_frames != 6) fail($sformatf("receive clock stopped: %0d of 6 frames broken", broken_frames));
     check_counters("repeat");
   endtask
 

@@ -239,6 +239,8 @@ package fcal_ref;
     bit ignore_credit;
     bit send_anyway;
     int tag;
+    // words sent right after the EOF, before any fill word
+    word_t after_eof [$];
 
     function new();
       sof = W_SOFN3;
@@ -275,6 +277,7 @@ package fcal_ref;
       if (violation_at > 0 && violation_at < line.size() - 1) line[violation_at] = {4'b0100, line[violation_at][31:0]};
       if (sync_lost_at > 0 && sync_lost_at < line.size() - 1) line[sync_lost_at] = W_SYNC_LOST;
       if (ordered_set_at > 0 && ordered_set_at < line.size() - 1) line.insert(ordered_set_at, W_IDLE);
+      foreach (after_eof[i]) line.push_back(after_eof[i]);
       return line;
     endfunction
 

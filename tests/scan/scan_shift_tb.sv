@@ -16,18 +16,18 @@ module scan_chain_monitor #(
   output reg               done
 );
 
-  localparam [LENGTH-1:0] ONES = ~0;
   localparam integer REPORTS = 8;
 
   reg [30:0] pattern;
   reg [LENGTH-1:0] expected;
-  reg [LENGTH-1:0] filled;
+  reg [LENGTH-1:0] known;
   reg [LENGTH-1:0] difference;
   reg [LENGTH-1:0] wrong;
   reg applied [0:CYCLES];
   reg seen [0:CYCLES];
   integer shifts;
   integer errors;
+  integer outputs_compared;
   integer reported;
   integer position;
   integer delay;
@@ -39,25 +39,28 @@ module scan_chain_monitor #(
     scan_in = pattern[0];
     applied[0] = scan_in;
     expected = 0;
+    known = 0;
     wrong = 0;
     shifts = 0;
     errors = 0;
+    outputs_compared = 0;
     reported = 0;
     failed = 0;
     done = 0;
   end
 
-  // Model the chain as a plain shift register
+  // Model the chain as a shift register whose first content is unknown
+  // A bit of the model is known once a shift has brought it a pattern bit.
   always @(posedge clock) if (!done) begin
     expected <= {expected, scan_in};
+    known <= {known, 1'b1};
     shifts <= shifts + 1;
   end
 
-  // Compare every flop and scan_out once the new values have settled
+  // Compare every known flop and scan_out once the new values have settled
   // The clock's first fall, from X at time 0, comes before any shift and is skipped.
   always @(negedge clock) if (!done && shifts > 0) begin
-    filled = ~(ONES << shifts);
-    difference = (state ^ PARITY ^ expected) & filled;
+    difference = (state ^ PARITY ^ expected) & known;
     if (difference !== 0) begin
       errors = errors + 1;
       for (position = 0; position < LENGTH; position = position + 1) begin
@@ -71,12 +74,15 @@ module scan_chain_monitor #(
         end
       end
     end
-    if (shifts >= LENGTH && scan_out !== (expected[LENGTH-1] ^ OUT_PARITY)) begin
-      errors = errors + 1;
-      if (reported < REPORTS) begin
-        $display("scan_shift: FAIL, chain %0d, shift %0d: scan_out is %b, expected %b",
-                 CHAIN, shifts, scan_out, expected[LENGTH-1] ^ OUT_PARITY);
-        reported = reported + 1;
+    if (known[LENGTH-1]) begin
+      outputs_compared = outputs_compared + 1;
+      if (scan_out !== (expected[LENGTH-1] ^ OUT_PARITY)) begin
+        errors = errors + 1;
+        if (reported < REPORTS) begin
+          $display("scan_shift: FAIL, chain %0d, shift %0d: scan_out is %b, expected %b",
+                   CHAIN, shifts, scan_out, expected[LENGTH-1] ^ OUT_PARITY);
+          reported = reported + 1;
+        end
       end
     end
     seen[shifts] = scan_out;
@@ -93,12 +99,13 @@ module scan_chain_monitor #(
   always @(posedge done) begin
     failed = errors != 0;
     if (errors == 0) begin
-      $display("scan_shift: chain %0d, %0d flops, pass", CHAIN, LENGTH);
+      $display("scan_shift: chain %0d, %0d flops, pass, scan_out compared on %0d shifts",
+               CHAIN, LENGTH, outputs_compared);
     end else begin
       found = -1;
       for (delay = 1; delay <= CYCLES - 32 && found < 0; delay = delay + 1) begin
         found = delay;
-        for (cycle = delay; cycle <= CYCLES; cycle = cycle + 1) begin
+        for (cycle = delay; cycle <= CYCLES && found > 0; cycle = cycle + 1) begin
           if (seen[cycle] !== (applied[cycle - delay] ^ OUT_PARITY)) found = -1;
         end
       end
