@@ -163,5 +163,8 @@ check-floorplan-global: place-global
 ci:
 	bash scripts/ci.sh
 
+# Hand-off views
+include views.mk
+
 # Protocol models, outside CI
 include model/model.mk

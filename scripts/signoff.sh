@@ -49,6 +49,7 @@ step withdrawn make check-withdrawn-final
 step insertion make insertion-delay
 step scan make scan-shift
 step four_state make four-state
+step views make views
 
 echo "signoff: total $(( $(date +%s) - start )) s"
 [ -z "$failures" ] || echo "signoff: failed:$failures"
