@@ -118,13 +118,19 @@ CHECK_FLOORPLAN = CHECK_RESULTS=$(FLOW_RESULTS) \
     CHECK_MACRO_LIBERTY=$(KIT)/$(SRAM).lib \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The met5 setting must fail before the flow's own settings are judged; $(1) sets the stage.
+# The met5 setting, and the database before the read data registers are
+# placed, must fail before the flow's own settings are judged; $(1) sets the stage.
 define check_floorplan_recipe
 	@if $(1) CHECK_CONFIG=tests/cases/floorplan_met5.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_met5.log; then \
 	    echo "check-floorplan: the met5 signal setting passed"; exit 1; \
 	fi
 	grep "FAIL: signals route up to met4" build/flow/check_floorplan_met5.log
 	@echo "check-floorplan: the met5 signal setting failed, as it must"
+	@if CHECK_PLACED=3_2_place_iop CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > build/flow/check_floorplan_capture.log; then \
+	    echo "check-floorplan: the database before capture placement passed"; exit 1; \
+	fi
+	grep "FAIL: .* read data registers on dout1 pins" build/flow/check_floorplan_capture.log
+	@echo "check-floorplan: the database before capture placement failed, as it must"
 	$(1) CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
 endef
 

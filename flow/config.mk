@@ -75,7 +75,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/padding.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/fanout_tree.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/place_capture.tcl
 export POST_RESIZE_TCL = flow/scripts/connect_supplies.tcl
 
 # Clock tree
@@ -101,6 +102,7 @@ $(FLOW_RESULTS)/clock_period.txt: flow/sdc/common.sdc flow/sdc/func.sdc
 $(FLOW_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl
 $(FLOW_RESULTS)/3_2_place_iop.odb: flow/scripts/pins.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: flow/scripts/fanout_tree.tcl flow/scripts/place_capture.tcl flow/scripts/connect_supplies.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: flow/scripts/padding.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: flow/scripts/padding.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl flow/scripts/padding.tcl flow/scripts/post_global_route.tcl

@@ -139,6 +139,32 @@ foreach inst $north {
     check [near [expr {[$core yMax] - [$box yMax]}] $gap [expr {5 * $um}]] "[$inst getName] [format %.1f [expr {([$core yMax] - [$box yMax]) / $um}]] um from the north core edge"
 }
 
+# Read data capture beside the banks
+# The six receive banks and two transmit banks have a capture register on
+# each dout1 pin, within 50 um of it.
+set captures 0
+set far 0
+set farthest 0.0
+foreach inst [concat $south $north] {
+    foreach pin [$inst getITerms] {
+        if {![string match "dout1*" [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        set pin_box [$pin getBBox]
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load getInst] eq $inst || [[$load getMTerm] getName] ne "D"} continue
+            set box [[$load getInst] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0}]
+            set dy [expr {([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0}]
+            set distance [expr {(abs($dx) + abs($dy)) / $um}]
+            set farthest [expr {max($farthest, $distance)}]
+            incr captures
+            if {$distance > 50.0} {
+                incr far
+            }
+        }
+    }
+}
+check {$captures == 256 && $far == 0} "$captures read data registers on dout1 pins, $far of them over 50 um away (farthest [format %.1f $farthest] um)"
+
 # Channels and their soft blockages
 set channel_width [expr {[dict get $settings MACRO_CHANNEL] * $um}]
 foreach row [list $south $north] {
