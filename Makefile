@@ -14,7 +14,7 @@ LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib
 
-.PHONY: synth floorplan place cts global-route route finish insertion-delay scan-shift four-state \
+.PHONY: synth floorplan place cts global-route route finish insertion-delay tree-insertion scan-shift four-state \
     check-withdrawn-final signoff early check-floorplan check-withdrawn place-timing place-image \
     all function place-global early-global check-floorplan-global ci
 
@@ -62,6 +62,12 @@ insertion-delay: finish
 	grep "FAIL, core_clk" build/flow/insertion_delay_tight.log
 	@echo "insertion-delay: the tight limit failed, as it must"
 	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay.txt $(INSERTION_DELAY)
+
+# Insertion delay of the built tree, before routing, with placement estimates
+tree-insertion: cts
+	DELAY_ODB=$(FLOW_RESULTS)/4_1_cts.odb DELAY_SPEF= DELAY_LIBERTY="$(SLOW_LIBS)" \
+	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_cts.txt \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
 
 # Gate-level simulations of the final netlist
 # Each bad case must fail before the real run is judged.

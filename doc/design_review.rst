@@ -5,7 +5,9 @@ fcal_port design review
 The plan was reviewed before design work by working concrete cases through it:
 traffic, limits and errors, mode changes, resets, and the area, timing, clock
 and power budgets. Findings R1 to R11 come from the first review and S1 to S5
-from a second one. M1 to M6 come from the protocol models
+from a second one. T1 to T7 come from a review of the redesigned clock tree
+and the read data capture placement, given only the requirements, the plan and
+the scripts that build them. M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
 must fail. Four switches of ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``,
@@ -295,6 +297,74 @@ Findings
        requests, reads of entries while the cache evicts them).
        ``exchange_cache.m`` does not fail with ``BUG_SPLIT_MISS_READ``
 
+   * - T1
+     - The plan's tree budget reads inverter delays at 0.22 ns of input
+       slew, but the built levels run at 0.32 to 0.40 ns. At the table's own
+       loads the farthest gated flop arrives at 3.48 ns with the derate, at
+       the script's limits 3.57 ns, and 3.90 ns where the stall rule lets a
+       level reach 0.60 pF. Nothing timed the built tree before routing.
+     - serious
+     - The budget gives the stages of the built tree at their real slews.
+       ``make tree-insertion`` times the tree from the port after the tree
+       step and fails above 3.5 ns, and ``make signoff`` runs it.
+     - ``make tree-insertion`` (runs/cts_2.rst, 3.254 ns at density 0.65,
+       3.546 ns at 0.50), ``make insertion-delay`` on the routed layout
+   * - T2
+     - The trunk and top nets of two items were never load-checked. With an
+       odd count of levels the port inverter drives the tops of both trees
+       directly. Three top items that pass 0.45 pF at their centroid make
+       0.739 pF from the pin, 0.754 ns of slew and 3.917 ns at the latest
+       flop.
+     - moderate
+     - With an odd count the trunk's load is taken from the pin, and above
+       0.45 pF each tree gets a clkbuf_16 root, which keeps the polarity. With
+       an even count the trunk carries only the two roots, and the tree step
+       prints its load.
+     - the tree step's log (``trunk of 2 loads, 0.51 pF`` at density 0.65,
+       timed at 0.428 pF and 0.46 ns of slew in runs/cts_2.rst),
+       ``make tree-insertion``
+   * - T3
+     - The tree balances stage count, not delay. Replaying the clustering on
+       the macro pin positions gives a level-2 net with one load (0.041 pF)
+       beside nets of 0.375 to 0.406 pF, so a port register on a sparse
+       branch can arrive 0.76 to 0.84 ns before one on a full branch.
+     - moderate
+     - None in the tree script. The spread is measured on the built tree at
+       every corner, and the sign-off command judges port skew on the routed
+       layout.
+     - runs/cts_2.rst (at most 0.39 ns from the mean at ss), the sign-off
+       clocks check
+   * - T4
+     - Adding 0.05 to 0.55 gives 0.6000000000000001, so the stall rule stops
+       without trying its documented 0.60 pF step.
+     - minor
+     - The comparison allows for rounding.
+     - No run reaches it. Every level halves on the current floorplan, so
+       the fixed line is not exercised
+   * - T5
+     - Four of nine level-2 macro drivers fall 127 to 199 um inside SRAMs.
+       Legalization moves them away from their loads, which the load model
+       does not see (about 30 to 50 ps a stage).
+     - minor
+     - A driver whose centroid falls on a macro is placed beside the macro,
+       and its net's load is counted from there.
+     - runs/cts_2.rst (the tree built and timed with the fix)
+   * - T6
+     - The 64 dout1 pins of the exchange table and login context meet in a
+       shared mux, so the capture placement skips them. The paired pins are
+       981 um apart, so one net is at least 490 um, about 0.107 pF against the
+       pin's 27.56 fF.
+     - minor
+     - None in the capture script. The flow's design repair buffers those
+       nets.
+     - the sign-off electrical check on the routed layout (capacitance of
+       every dout1 pin)
+   * - T7
+     - The plan's figures for the built tree cite a run record that does not
+       exist.
+     - minor
+     - The record is written.
+     - runs/cts_2.rst
 
 Raised and not changed
 ======================

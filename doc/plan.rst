@@ -880,125 +880,161 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the south mouth of the channel west of the centre
-macro. A clock buffer at the pin drives a trunk straight up that channel on
-met4 to the middle of the band. Branches run east and west along the band on
-met3 and turn up or down the macro channels on met4. The clock gates are placed
-with their registers and drive the leaves. The buffer of each macro's clk0 pin
-sits in the outer strip. The farthest sinks are the gated flops at the band's
-north-east corner and the clk0 pin of the north-east macro, about 3.1 mm and
-3.0 mm of Manhattan wire from the pin.
+macro. A clock inverter at the pin drives the trunk up that channel to the
+roots in the band. Each root stands at the centroid of its loads, so the
+trunk ends under the sinks rather than at the band's middle. The farthest
+sinks are the gated flops at the band's corners and the clk0 pins of the
+corner macros, about 3 mm of Manhattan wire from the pin.
 
 The insertion delay is counted from the ``core_clk`` port to each flop and
-each macro clock pin. It must stay within 3.5 ns at the slow corner with the 5%
-derate. The table gives the budget of the path to the farthest gated flop. Each
-delay is read from the cell_rise and cell_fall tables of
-``sky130_fd_sc_hd__ss_100C_1v60`` for the stage's input slew and its lumped load
-(wire and pin capacitance), the larger of rise and fall, plus the Elmore delay
-of the wire, with the platform's met3 and met4 RC (0.157 ohm/um on both,
-0.215 fF/um on met3, 0.148 fF/um on met4). The port is driven by a buf_4,
-which gives 0.07 ns of slew at the pin. Each branch net also carries about
-150 um of side wire and two more buffer inputs. The figures are estimates made
-from the Liberty tables before the first tree is built. The project's
-insertion-delay script measures the built tree from the port after each clock
-tree run.
+each macro clock pin. It must stay within 3.5 ns at the slow corner with the
+5% derate. The tree is built of clkinv_16 stages, because at the slow corner
+an inverter is much faster than a buffer for the same load. From the
+``sky130_fd_sc_hd__ss_100C_1v60`` tables at 0.22 ns input slew:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 24 10 10 12
+   :widths: 22 18 20 20 20
+
+   * - Cell
+     - Input (fF)
+     - 0.10 pF
+     - 0.20 pF
+     - 0.30 pF
+   * - clkbuf_16
+     - 7.5
+     - 0.39 ns
+     - 0.48 ns
+     - 0.59 ns
+   * - clkinv_16
+     - 40.8
+     - 0.20 ns
+     - 0.27 ns
+     - 0.35 ns
+   * - sdlclkp_4
+     - 4.0
+     - 0.68 ns
+     - --
+     - --
+
+The inverter's input load is five times the buffer's, so a net of inverters
+takes few loads, and the tree's fanout comes from the lower levels, where the
+loads are clock gates and leaf buffers. Every clock net is held under a load
+(pin capacitance plus 0.215 fF/um over the rectilinear spanning tree of the
+driver and its loads). These loads set the shape:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Net
+     - Load (pF)
+     - Reason
+   * - Clock gate copy to its flops
+     - 0.042
+     - sdlclkp_4 gives 150 ps of slew into 0.047 pF at the typical corner,
+       the clock-pin limit
+   * - clkbuf_16 leaf to free flops
+     - 0.11
+     - 0.123 ns of slew into 0.105 pF at the typical corner
+   * - Level 1 (to gates and leaves)
+     - 0.30
+     - 32 loads at most; 0.30 ns of output slew at the slow corner
+   * - Level 2 and above
+     - 0.35
+     - eight loads at most; raised by 0.05 pF, up to 0.60 pF, where a level
+       would not halve the count of its loads
+   * - Macro clock pin
+     - 0.12
+     - two pins at most, for 150 ps at the typical corner
+   * - Macro levels
+     - 0.45, then 0.55
+     - the macro pins lie along both rows, up to 2.6 mm apart
+
+Every flop is reached through the port inverter, a root, the same count of
+inverter levels and one leaf driver, which is a copy of its clock gate for a
+gated flop and a clkbuf_16 for a free one. A clock gate is copied once for
+each cluster of its flops, takes the gate's enable and test enable, and drives
+its flops with no buffer below it. The count of inversions is even on every
+path. The port inverter and the roots make two, so the levels are even in
+number. With an odd count the port inverter drives the top of each tree
+through the trunk, and where that net would carry more than 0.45 pF from the
+pin, each tree gets a clkbuf_16 root instead, which keeps the polarity.
+
+The 20 macro clock pins have a tree of their own. An inverter beside each pin
+or pair of pins drives it, and the macro levels above have the register
+tree's parity. The register tree and the macro tree each have a root, and the
+trunk drives both. The macros are then reached one leaf stage ahead of the
+registers.
+
+The stages below are those of the path to the latest flop of the built tree
+on the final placement (``runs/cts_2.rst``), at the slow corner with the 5%
+derate and placement parasitics. Every stage runs at 0.25 to 0.46 ns of input
+slew rather than the 0.22 ns of the table above, so each inverter stage takes
+0.38 to 0.49 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 16 14 14
 
    * - Stage
      - Cell
-     - Wire and load
-     - Slew out (ns)
+     - Load (pF)
      - Delay (ns)
      - Total (ns)
-   * - Port buffer and trunk up the channel
-     - clkbuf_16
-     - 935 um met4, 153 fF
-     - 0.26
-     - 0.41
-     - 0.41
-   * - Branch 1, band centre eastwards
-     - clkbuf_16
-     - 700 um met3, 173 fF
-     - 0.28
-     - 0.52
-     - 0.92
-   * - Branch 2, eastwards
-     - clkbuf_16
-     - 700 um met3, 173 fF
-     - 0.28
-     - 0.53
-     - 1.45
-   * - Branch 3, eastwards to the corner
-     - clkbuf_16
-     - 500 um met3, 130 fF
-     - 0.22
+   * - Port, from a buf_4
+     - --
+     - 0.06
+     - 0.20
+     - 0.20
+   * - Port inverter and trunk
+     - clkinv_16
+     - 0.43
+     - 0.45
+     - 0.65
+   * - Register root
+     - clkinv_16
+     - 0.24
      - 0.49
-     - 1.94
-   * - Branch 4, northwards to the gates
-     - clkbuf_16
-     - 470 um met4, 82 fF
-     - 0.16
-     - 0.41
-     - 2.35
-   * - Clock gate
+     - 1.14
+   * - Levels 4 to 2
+     - clkinv_16
+     - 0.29 to 0.33
+     - 0.41 to 0.44
+     - 2.40
+   * - Level 1, to 16 gates and leaves
+     - clkinv_16
+     - 0.22
+     - 0.38
+     - 2.78
+   * - Clock gate copy, five flops
      - sdlclkp_4
-     - 40 um, two leaves, 17 fF
-     - 0.12
-     - 0.39
-     - 2.74
-   * - Leaf, 16 scan flops
-     - clkbuf_8
-     - 100 um, 59 fF
-     - 0.18
-     - 0.36
-     - 3.10
+     - 0.03
+     - 0.48
+     - 3.25
 
-The delays include the 5% derate. The farthest gated flop is reached in about
-3.10 ns, which leaves about 0.40 ns of margin against 3.5 ns. The clk0 path of
-the north-east macro has no clock gate (branch 3 up to the band edge and
-branch 4 up the channel, then a clkbuf_8 in the outer strip) and is reached in
-about 2.57 ns. Balancing the macro pins with the flops delays them without
-raising the maximum.
-
-Two rules follow from the budget. A clock gate must drive its leaves directly,
-because a gate that needs a buffer level of its own costs about 0.35 ns and
-uses most of the margin. A clkbuf_8 leaf drives 16 flops at most, because 24
-flops with 150 um of wire give a clock-pin slew of about 0.16 ns at the typical
-corner, above the sign-off limit of 150 ps. A clock tree that misses the
-3.5 ns target is redesigned rather than accepted.
+About 0.25 ns is left against 3.5 ns. Routed parasitics move the figure by a
+few percent (``runs/route_2.rst``). ``make tree-insertion`` measures the built
+tree from the port with placement parasitics and fails above 3.5 ns, and
+``make insertion-delay`` measures the routed layout.
 
 Built tree
 ----------
 
-The budget above follows one path and gives each stage two or three loads.
-The built tree has to reach 8,563 core_clk sinks, and that sets its depth.
-The registers of one clock gate are spread across the datapath (the 73 flops
-of one cache slot lie across the whole cache), so a gate that drives its
-leaves directly drives long wire, and a gate's leaves cannot be shared with
-other gates' registers. ``flow/scripts/clock_tree.tcl`` therefore builds the
-tree as follows, for all three clocks.
+``flow/scripts/clock_tree.tcl`` builds the trees of all three clocks by
+query. Gated flops are clustered per gate under the gate's load, free flops
+under the leaf's, and each level clusters the inputs of the level below by
+halving across the longer side until every cluster fits its fanout and load.
+A driver stands at the centroid of its loads, or beside a macro where the
+centroid falls on one, and detailed placement then legalizes it. The flow's
+inverter cloning and its tree builder are not run on the built trees.
 
-- Every flop hangs on a clkbuf_16 leaf of at most 16 flops within 60 um.
-- Leaves are grouped by four within 150 um under a group driver. For gated
-  registers the group driver is a copy of their clock gate, with the same
-  enable and test enable, so a gate is copied once for each group of its
-  leaves (535 copies for the 140 gates). For free registers it is a clkbuf_16.
-- Group drivers and small groups of macro clock pins are clustered into
-  branch levels of clkbuf_16, with at most eight, six and then four loads and
-  at most 2,000 um of star wire a net, until the root takes them.
-- ``core_clk`` has a clkbuf_16 at the pin and a second one at the top of the
-  trunk, in the middle of the band, which is the root. ``pcs_clk`` and
-  ``reg_clk`` have one at the pin.
+On the final placement the core_clk tree has 1,618 leaf drivers, four
+register levels and four macro levels, and reaches the latest flop in
+3.254 ns with placement parasitics. Every clock pin stays under 150 ps at the
+typical corner, and the port registers lie within 0.39 ns of their mean at
+the slow corner (``runs/cts_2.rst``).
 
-Every register is then at the same depth, gated or not, the macro pins two
-stages earlier, and no clock net carries more than about 0.45 pF. The
-clock-pin slew stays under 150 ps at the typical corner. The cost is depth:
-733 group drivers need five branch levels, nine stages in all from the port,
-and each upper level spends 0.7 to 0.8 ns on 0.26 to 0.35 pF of wire at the
-slow corner. The estimate from placement is 5.93 ns, and the 3.5 ns target is
-not met (``runs/cts_1.rst``). The stock tree builder reached free registers
-in 3.72 ns but gated ones in 5.31 ns, and failed the slew limit at 39 clock
-pins. After routing, ``make insertion-delay`` read 5.597 ns with the
-extracted parasitics (``runs/route_2.rst``).
+The first built tree, with clkbuf_16 at every level, a buffer level under
+every clock gate and fanout of four at the lower branch levels, needed nine
+stages and read 5.597 ns routed (``runs/cts_1.rst``, ``runs/route_2.rst``).

@@ -69,8 +69,10 @@ export PDN_TCL = flow/scripts/pdn.tcl
 # Placement
 # Routability-driven placement reads the global route's layer adjustments and
 # inflates cells on a flat block with SRAMs, so it is off. The soft blockages
-# over the channels keep their mouths free instead.
-export PLACE_DENSITY = 0.50
+# over the channels keep their mouths free instead. At a density of 0.65 the
+# logic gathers closer to its macros and ports than at 0.50, and the built
+# core_clk tree reached its farthest flop 0.29 ns sooner (runs/cts_2.rst).
+export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
@@ -81,8 +83,8 @@ export POST_RESIZE_TCL = flow/scripts/connect_supplies.tcl
 
 # Clock tree
 # The project's script builds the three clock trees, with the core_clk trunk,
-# and leaves the tree builder nothing to do. Timing repair waits for the
-# constraints to be read again on the built tree.
+# and the tree builder is not run. Timing repair waits for the constraints to
+# be read again on the built tree.
 export PRE_CTS_TCL = flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

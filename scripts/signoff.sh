@@ -46,6 +46,7 @@ step command judge
 grep -E "^SIGNOFF " build/signoff_steps/command.log || echo "signoff: no verdict line"
 step floorplan make check-floorplan
 step withdrawn make check-withdrawn-final
+step tree make tree-insertion
 step insertion make insertion-delay
 step scan make scan-shift
 step four_state make four-state

@@ -4,43 +4,93 @@ source flow/scripts/padding.tcl
 
 # ORFS sources this script inside a procedure, so the settings that the
 # procedures below read are declared global.
-global block db core um row_height clock_buffer gate_master
-global leaf_shape group_shape branch_levels macro_shape root_fanout root_wire
+global block db core um row_height wire_cap pin_caps masters macro_boxes
+global gate_limit leaf_limit level_limits macro_limits top_limit
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set um [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
 
-set clock_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+# Cells of the tree
+set masters [dict create]
+foreach {role cell} {
+    buffer sky130_fd_sc_hd__clkbuf_16
+    inverter sky130_fd_sc_hd__clkinv_16
+    gate sky130_fd_sc_hd__sdlclkp_4
+} {
+    dict set masters $role [$db findMaster $cell]
+}
+
+# Net load model
+# Wires count at the platform's placement estimate for clock nets (met3) over
+# the rectilinear spanning tree of the driver and its loads. Pin loads come
+# from the slow corner's Liberty, which the flow has read.
+set wire_cap 0.000215
+set pin_caps [dict create]
+
+proc pin_cap {iterm} {
+    global pin_caps
+    set mterm [$iterm getMTerm]
+    set key "[[$mterm getMaster] getName]/[$mterm getName]"
+    if {![dict exists $pin_caps $key]} {
+        set lib_pins [get_lib_pins -quiet */$key]
+        set cap 0.0
+        foreach lib_pin $lib_pins {
+            set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+        }
+        if {$cap == 0.0} {
+            error "clock_tree: no Liberty capacitance for $key"
+        }
+        dict set pin_caps $key $cap
+    }
+    return [dict get $pin_caps $key]
+}
 
 # Tree shape
-# Every register of a clock sits at the same depth below its port: the port
-# buffer, for core_clk the trunk buffer, the branch levels, a group driver and
-# a leaf. The group driver is a copy of the register's clock gate for gated
-# registers and a clkbuf_16 for the others, so gated and free registers are
-# balanced. Each clock gate is copied once for every group of its leaves.
+# Every net of the tree is held under a load in pF, and every register of a
+# clock sits at the same depth below its port. A limit is a fanout and a load.
 #
-# A clkbuf_16 leaf drives 16 flops at most within 60 um, which keeps the
-# clock-pin slew under 150 ps at the typical corner. A group driver drives 4
-# leaves at most within 150 um. Each level above is a fanout, a span (the
-# longest side of a cluster) and a wire budget (the star length from the
-# cluster's centre), in um. The wire budget keeps every clock net under about
-# 0.45 pF, so that its slew stays under the SDC's 0.75 ns at the slow corner.
-# Macro clock pins are grouped apart and join the second branch level, so they
-# are clocked about two stages before the registers.
-set leaf_shape {16 60 800}
-set group_shape {4 150 1200}
-set branch_levels {{8 400 2000} {6 1000 2000} {4 3000 2000}}
-set macro_shape {2 300 800}
-set root_fanout 4
-set root_wire 2000
+# A clock gate copy drives its registers directly. At 0.042 pF its output
+# slew stays under the 150 ps clock-pin limit at the typical corner (0.164 ns
+# into 0.052 pF in the Liberty). A clkbuf_16 leaf drives free registers up to
+# 0.11 pF (0.123 ns into 0.105 pF at the typical corner), so free and gated
+# registers are reached in about the same time at the slow corner (0.41 and
+# 0.49 ns).
+#
+# Above the leaves, every level is a clkinv_16 level. At 0.30 pF an inverter
+# takes about 0.35 ns with a 0.30 ns output slew at the slow corner, where a
+# clkbuf_16 takes 0.59 ns. Level 1 takes up to 32 leaf drivers. Higher levels
+# start at 0.35 pF and take more only where a level would not halve its loads.
+# A macro clock pin has an inverter of its own beside it, within the clock-pin
+# slew limit, and the macro levels above reach across the rows with longer
+# nets. A top net may carry 0.45 pF.
+set gate_limit {16 0.042}
+set leaf_limit {40 0.11}
+set level_limits {{32 0.30} {8 0.35}}
+set macro_limits {{2 0.12} {8 0.45} {8 0.55}}
+set top_limit {8 0.45}
 
 proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# An item is {iterm x y load}
+proc item {iterm} {
+    return [list $iterm {*}[iterm_location $iterm] [pin_cap $iterm]]
 }
 
 proc centroid {items} {
@@ -53,106 +103,152 @@ proc centroid {items} {
     return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Star length in um from a point to every item
-proc star {items point} {
-    lassign $point x y
+# Rectilinear spanning tree length in um over a list of points
+proc spanning_length {points} {
+    set count [llength $points]
+    set distance [lrepeat $count Inf]
+    set done [lrepeat $count 0]
+    lset distance 0 0
     set length 0
-    foreach item $items {
-        set length [expr {$length + abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    for {set step 0} {$step < $count} {incr step} {
+        set best -1
+        set best_distance Inf
+        for {set index 0} {$index < $count} {incr index} {
+            if {![lindex $done $index] && [lindex $distance $index] < $best_distance} {
+                set best $index
+                set best_distance [lindex $distance $index]
+            }
+        }
+        lset done $best 1
+        set length [expr {$length + $best_distance}]
+        lassign [lindex $points $best] x y
+        for {set index 0} {$index < $count} {incr index} {
+            if {[lindex $done $index]} continue
+            lassign [lindex $points $index] other_x other_y
+            set reach [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$reach < [lindex $distance $index]} {
+                lset distance $index $reach
+            }
+        }
     }
     return [expr {double($length) / $::um}]
 }
 
-# Split items {object x y} into location clusters that fit a shape
-# A shape is a fanout, a span and a wire budget. Each cut divides the cluster
+# Load in pF of a net from a driver at a point to its items
+proc net_load {items point} {
+    global wire_cap
+    set points [list $point]
+    set load 0.0
+    foreach item $items {
+        lappend points [lrange $item 1 2]
+        set load [expr {$load + [lindex $item 3]}]
+    }
+    return [expr {$load + $wire_cap * [spanning_length $points]}]
+}
+
+# Split items into location clusters that fit a limit
+# A cluster's driver stands at its centroid. Each cut divides the cluster
 # across its longer side, so that the parts need about the same number of
-# full clusters.
-proc clusters {items shape} {
-    lassign $shape size span wire
+# full clusters. A cluster of four items or fewer is halved.
+proc clusters {items limit} {
+    lassign $limit fanout max_load
+    set count [llength $items]
+    if {$count == 1} {
+        return [list $items]
+    }
+    if {$count <= $fanout} {
+        set load [net_load $items [beside_macros [centroid $items]]]
+        if {$load <= $max_load} {
+            return [list $items]
+        }
+        set parts [expr {$count <= 4 ? 2 : max(2, int(ceil($load / $max_load)))}]
+    } else {
+        set parts [expr {max(2, ($count + $fanout - 1) / $fanout)}]
+    }
+    set parts [expr {min($parts, $count)}]
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set count [llength $items]
-    if {$count == 1 || ($count <= $size && max($width, $height) <= $span * $::um
-            && [star $items [centroid $items]] <= $wire)} {
-        return [list $items]
-    }
-    set parts [expr {max(2, ($count + $size - 1) / $size)}]
     set first [expr {$parts / 2}]
     set cut [expr {max(1, min($count - 1, ($count * $first + $parts / 2) / $parts))}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $items]
-    return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $shape] \
-        [clusters [lrange $sorted $cut end] $shape]]
+    return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [clusters [lrange $sorted $cut end] $limit]]
 }
 
-proc move_loads {loads net} {
-    foreach load $loads {
-        set iterm [lindex $load 0]
+proc move_loads {items net} {
+    foreach item $items {
+        set iterm [lindex $item 0]
         $iterm disconnect
         $iterm connect $net
     }
 }
 
-proc place_at {inst location} {
+# Move a point that falls on a macro to the nearest point beside it
+# Legalization would otherwise move the driver away from its loads by up to
+# half a macro.
+proc beside_macros {location} {
+    global macro_boxes row_height
     lassign $location x y
+    set margin [expr {2 * $row_height}]
+    foreach box $macro_boxes {
+        if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin
+                || $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} continue
+        set moves [list \
+            [list [expr {[$box xMin] - $margin}] $y [expr {$x - [$box xMin] + $margin}]] \
+            [list [expr {[$box xMax] + $margin}] $y [expr {[$box xMax] + $margin - $x}]] \
+            [list $x [expr {[$box yMin] - $margin}] [expr {$y - [$box yMin] + $margin}]] \
+            [list $x [expr {[$box yMax] + $margin}] [expr {[$box yMax] + $margin - $y}]]]
+        lassign [lindex [lsort -integer -index 2 $moves] 0] x y
+    }
+    return [list $x $y]
+}
+
+proc place_at {inst location} {
+    lassign [beside_macros $location] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
 }
 
-# Add a clkbuf_16 at the centre of its loads
-# Returns the buffer's input pin as an item {iterm x y}.
-proc add_driver {name loads} {
-    global block clock_buffer
-    set inst [odb::dbInst_create $block $clock_buffer $name]
+# Add a driver of the given role at the centroid of its loads
+# Returns the driver's input pin as an item.
+proc add_driver {name role items} {
+    global block masters
+    set inst [odb::dbInst_create $block [dict get $masters $role] $name]
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
-    move_loads $loads $net
-    [$inst findITerm X] connect $net
-    set location [centroid $loads]
-    place_at $inst $location
-    incr ::clock_buffers
-    return [list [$inst findITerm A] {*}$location]
+    move_loads $items $net
+    [$inst findITerm [expr {$role eq "inverter" ? "Y" : "X"}]] connect $net
+    place_at $inst [centroid $items]
+    dict incr ::tree_cells $role
+    return [item [$inst findITerm A]]
 }
 
-# Put clkbuf_16 leaves under registers
-# Returns the leaves' input pins as items.
+# Put clkbuf_16 leaves under free registers
 proc add_leaves {prefix flops} {
-    global leaf_shape
-    set leaves {}
-    set leaf 0
-    foreach flop_cluster [clusters $flops $leaf_shape] {
-        lappend leaves [add_driver "${prefix}_leaf_$leaf" $flop_cluster]
-        incr leaf
-    }
-    return $leaves
-}
-
-# Put leaves and their group drivers under free registers
-proc add_free_groups {prefix flops} {
-    global group_shape
+    global leaf_limit
     set inputs {}
-    set group 0
-    foreach leaf_cluster [clusters [add_leaves $prefix $flops] $group_shape] {
-        lappend inputs [add_driver "${prefix}_group_$group" $leaf_cluster]
-        incr group
+    set index 0
+    foreach cluster [clusters $flops $leaf_limit] {
+        lappend inputs [add_driver "${prefix}_leaf_$index" buffer $cluster]
+        incr index
     }
     return $inputs
 }
 
-# Put leaves under a clock gate's registers, and a copy of the gate over
-# each group of leaves
-# The first group stays on the original gate. Every copy takes the gate's
+# Copy a clock gate over each cluster of its registers
+# The first cluster stays on the original gate. Every copy takes the gate's
 # enable and test enable.
-proc add_gated_groups {prefix gate flops} {
-    global block group_shape
+proc add_gate_copies {prefix gate flops} {
+    global block gate_limit
     set gated_net [[$gate findITerm GCLK] getNet]
     set enable [[$gate findITerm GATE] getNet]
     set test_enable [[$gate findITerm SCE] getNet]
     set inputs {}
     set index 0
-    foreach leaf_cluster [clusters [add_leaves $prefix $flops] $group_shape] {
+    foreach cluster [clusters $flops $gate_limit] {
         if {$index == 0} {
             set copy $gate
             set net $gated_net
@@ -163,123 +259,137 @@ proc add_gated_groups {prefix gate flops} {
             [$copy findITerm GATE] connect $enable
             [$copy findITerm SCE] connect $test_enable
             [$copy findITerm GCLK] connect $net
-            incr ::gate_copies
+            dict incr ::tree_cells gate_copy
         }
-        move_loads $leaf_cluster $net
-        set location [centroid $leaf_cluster]
-        place_at $copy $location
-        lappend inputs [list [$copy findITerm CLK] {*}$location]
+        move_loads $cluster $net
+        place_at $copy [centroid $cluster]
+        lappend inputs [item [$copy findITerm CLK]]
         incr index
     }
     return $inputs
 }
 
-# Drive items through the branch levels until the root can take them
-# Items in joining enter at the second level.
-proc add_branches {prefix items joining root_point trunk} {
-    global branch_levels root_fanout root_wire
-    set level 1
-    while {[llength $items] > $root_fanout || ($level == 2 && [llength $joining])
-            || $trunk + [star [concat $items $joining] $root_point] > $root_wire} {
-        if {$level == 2} {
-            set items [concat $items $joining]
-            set joining {}
-        }
-        if {$level <= [llength $branch_levels]} {
-            set shape [lindex $branch_levels [expr {$level - 1}]]
-        } else {
-            set shape [lindex $branch_levels end]
+# Add inverter levels over items until one net can take them
+# Each level above the first must at least halve the count of items, and
+# takes more load per net where it doesn't. With parity set, the count of
+# levels is made even (0) or odd (1). Returns the count of levels and the top
+# items.
+proc add_levels {prefix items limits {parity ""}} {
+    global top_limit
+    set levels 0
+    lassign $top_limit top_fanout top_load
+    while {[llength $items] > $top_fanout
+            || ([llength $items] > 2 && [net_load $items [beside_macros [centroid $items]]] > $top_load)
+            || ($parity ne "" && $levels % 2 != $parity)} {
+        incr levels
+        lassign [lindex $limits [expr {min($levels, [llength $limits]) - 1}]] fanout load
+        while {[llength [set parts [clusters $items [list $fanout $load]]]] > ([llength $items] + 1) / 2
+                && $levels > 1 && [llength $items] > 1} {
+            set load [expr {$load + 0.05}]
+            if {$load > 0.6 + 1e-6} {
+                error "clock_tree: $prefix level $levels does not reduce [llength $items] loads at [lmap item $items {lmap v [lrange $item 1 2] {expr {$v / $::um}}}]"
+            }
         }
         set inputs {}
         set index 0
-        foreach cluster [clusters $items $shape] {
-            lappend inputs [add_driver "${prefix}_branch_${level}_$index" $cluster]
+        foreach cluster $parts {
+            lappend inputs [add_driver "${prefix}_level_${levels}_$index" inverter $cluster]
             incr index
         }
+        puts "clock_tree: $prefix level $levels, [llength $inputs] drivers up to [format %.2f $load] pF"
         set items $inputs
-        incr level
     }
-    return [concat $items $joining]
+    return [list $levels $items]
 }
 
-# Build one clock's tree below the net of its root buffer
-# The root point is where the root net's wire starts, after a trunk of the
-# given length in um.
-proc build_tree {prefix root_net root_point trunk} {
-    global macro_shape
-    set groups {}
+# Build one clock's tree from its port
+# Registers and macro clock pins get trees of their own, joined at the top
+# net, which the port driver drives through the trunk. The macro tree takes
+# the register tree's parity, so that both see the clock's rising edge.
+proc build_tree {prefix} {
+    global block masters level_limits macro_limits
+    set port_net [[$block findBTerm $prefix] getNet]
+
+    # Leaf drivers of registers, and macro clock pins
+    set items {}
     set free {}
     set macro_pins {}
-    set count 0
-    set gates 0
-    set macros 0
-    foreach iterm [$root_net getITerms] {
+    set counts [dict create registers 0 gates 0]
+    foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-
-        # Clock gates are copied over their registers
         if {[string match "sky130_fd_sc_hd__sdlclkp_*" [$master getName]]} {
             $iterm disconnect
             set flops {}
             foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[$sink isOutputSignal]} continue
-                lappend flops [list $sink {*}[iterm_location $sink]]
+                if {![$sink isOutputSignal]} {
+                    lappend flops [item $sink]
+                }
             }
             set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
-            set groups [concat $groups [add_gated_groups "${prefix}_$name" $inst $flops]]
-            incr count [llength $flops]
-            incr gates
-            continue
+            set items [concat $items [add_gate_copies "${prefix}_$name" $inst $flops]]
+            dict incr counts registers [llength $flops]
+            dict incr counts gates
+        } elseif {[$master isBlock]} {
+            lappend macro_pins [item $iterm]
+        } else {
+            lappend free [item $iterm]
+            dict incr counts registers
         }
-
-        # Macro clock pins are taken at the pin
-        if {[$master isBlock]} {
-            set box [$iterm getBBox]
-            lappend macro_pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            incr count
-            incr macros
-            continue
-        }
-        lappend free [list $iterm {*}[iterm_location $iterm]]
     }
     if {[llength $free]} {
-        set groups [concat $groups [add_free_groups $prefix $free]]
-        incr count [llength $free]
+        set items [concat $items [add_leaves $prefix $free]]
+    }
+    set leaf_drivers [llength $items]
+
+    # Register tree, then the macro tree with the same parity
+    # The first macro level keeps each macro clock pin's slew under the
+    # clock-pin limit.
+    lassign [add_levels $prefix $items $level_limits] levels top
+    set tops [list $top]
+    if {[llength $macro_pins]} {
+        lassign [add_levels ${prefix}_macro $macro_pins $macro_limits [expr {$levels % 2}]] macro_levels macro_top
+        lappend tops $macro_top
     }
 
-    # Macro clock pins in small groups, which join the second branch level
-    set joining {}
-    set index 0
-    if {[llength $macro_pins]} {
-        foreach cluster [clusters $macro_pins $macro_shape] {
-            lappend joining [add_driver "${prefix}_macro_$index" $cluster]
-            incr index
+    # Port driver, trunk and roots
+    # The port driver is a clkinv_16. With an even count of levels, each tree
+    # has a clkinv_16 root at the centroid of its top items, and the trunk
+    # drives the roots. With an odd count the port driver drives the top items
+    # of both trees through the trunk, unless that net would carry more than
+    # the top limit from the port. Each tree then gets a clkbuf_16 root,
+    # which keeps the polarity.
+    global top_limit
+    set port_driver [odb::dbInst_create $block [dict get $masters inverter] "${prefix}_port_driver"]
+    [$port_driver findITerm A] connect $port_net
+    place_at $port_driver [port_location $prefix]
+    dict incr ::tree_cells inverter
+    set root_role inverter
+    if {$levels % 2} {
+        set root_role ""
+        if {[net_load [concat {*}$tops] [port_location $prefix]] > [lindex $top_limit 1]} {
+            set root_role buffer
         }
     }
-
-    # Branches up to the root
-    set top [add_branches $prefix $groups $joining $root_point $trunk]
-    move_loads $top $root_net
-    puts "clock_tree: $prefix, $count sinks, $gates gates, $macros macro pins, [llength $groups] group drivers, [llength $top] loads on the root"
-}
-
-# Add a clkbuf_16 that takes over every load of a net
-proc add_root {name net location} {
-    global block clock_buffer
     set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [list $iterm] }
+    set index 0
+    foreach top $tops {
+        if {$root_role eq ""} {
+            set loads [concat $loads $top]
+        } else {
+            lappend loads [add_driver "${prefix}_root_$index" $root_role $top]
+        }
+        puts "clock_tree: $prefix, top net $index of [llength $top] loads, [format %.2f [net_load $top [beside_macros [centroid $top]]]] pF"
+        incr index
     }
-    set inst [odb::dbInst_create $block $clock_buffer $name]
-    set out [odb::dbNet_create $block "${name}_clock"]
-    $out setSigType CLOCK
-    move_loads $loads $out
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
-    place_at $inst $location
-    incr ::clock_buffers
-    return $out
+    puts "clock_tree: $prefix, trunk of [llength $loads] loads, [format %.2f [net_load $loads [port_location $prefix]]] pF"
+    set trunk [odb::dbNet_create $block "${prefix}_trunk"]
+    $trunk setSigType CLOCK
+    move_loads $loads $trunk
+    [$port_driver findITerm Y] connect $trunk
+    puts "clock_tree: $prefix, [dict get $counts registers] registers, [dict get $counts gates] gates,\
+        [llength $macro_pins] macro pins, $leaf_drivers leaf drivers, $levels levels, [llength $loads] loads on the trunk"
 }
 
 proc port_location {name} {
@@ -297,54 +407,33 @@ proc port_location {name} {
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
-        $inst swapMaster $gate_master
+        $inst swapMaster [dict get $masters gate]
         incr gates
     }
 }
 puts "clock_tree: $gates clock gates resized to sdlclkp_4"
 
-set ::clock_buffers 0
-set ::gate_copies 0
-
-# Find the middle band between the macro rows
-set south_edges {}
-set north_edges {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
-        lappend south_edges [$box yMax]
-    } else {
-        lappend north_edges [$box yMin]
-    }
+# Build the trees
+set ::tree_cells [dict create buffer 0 inverter 0 gate_copy 0]
+foreach clock {core_clk pcs_clk reg_clk} {
+    build_tree $clock
 }
-set band_middle [expr {([tcl::mathfunc::max {*}$south_edges] + [tcl::mathfunc::min {*}$north_edges]) / 2}]
-
-# Core clock trunk
-# A clkbuf_16 at the pin drives the trunk straight up the channel to a second
-# clkbuf_16 in the middle of the band, the root of the core_clk tree. The
-# trunk alone is about 0.2 pF, so the tree's top level gets a buffer of its own.
-set pin [port_location core_clk]
-set trunk_top [list [lindex $pin 0] $band_middle]
-set core_net [[$block findBTerm core_clk] getNet]
-set trunk_net [add_root core_clk_port_buffer $core_net $pin]
-set root_net [add_root core_clk_trunk_buffer $trunk_net $trunk_top]
-build_tree core_clk $root_net $trunk_top 0
-
-# Receive word and register clocks
-# Each enters at its edge of the band through a clkbuf_16 at the pin.
-foreach clock {pcs_clk reg_clk} {
-    set pin [port_location $clock]
-    set net [[$block findBTerm $clock] getNet]
-    set root_net [add_root ${clock}_port_buffer $net $pin]
-    build_tree $clock $root_net $pin 0
-}
-puts "clock_tree: $::clock_buffers clock buffers and $::gate_copies clock gate copies added"
+puts "clock_tree: added [dict get $::tree_cells buffer] clkbuf_16, [dict get $::tree_cells inverter] clkinv_16\
+    and [dict get $::tree_cells gate_copy] clock gate copies"
 
 # Supply pins of the new cells
 global_connect
 
-# Leave the tree builder nothing to build
-# The trees above are complete, so the tree builder gets only the port net of
-# core_clk, which has one load and is left as it is.
-set ::env(CTS_ARGS) [list -clk_nets core_clk -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16]
+# Keep the trees as built
+# The flow next clones every clock inverter so that each drives one load, and
+# then runs the tree builder, which buffers the port net again. The trees
+# above are complete and balanced by their own levels, so both commands are
+# replaced for the rest of this step.
+rename repair_clock_inverters ""
+proc repair_clock_inverters {} {
+    puts "clock_tree: clock inverters kept as built"
+}
+rename clock_tree_synthesis ""
+proc clock_tree_synthesis {args} {
+    puts "clock_tree: the trees are built, so the tree builder is not run"
+}
