@@ -307,8 +307,8 @@ Findings
      - The budget gives the stages of the built tree at their real slews.
        ``make tree-insertion`` times the tree from the port after the tree
        step and fails above 3.5 ns, and ``make signoff`` runs it.
-     - ``make tree-insertion`` (runs/cts_2.rst, 3.254 ns at density 0.65,
-       3.546 ns at 0.50), ``make insertion-delay`` on the routed layout
+     - ``make tree-insertion`` (runs/cts_2.rst, 3.546 ns at density 0.50,
+       3.254 ns at 0.65, 3.322 ns at 0.60), ``make insertion-delay`` on the routed layout
    * - T2
      - The trunk and top nets of two items were never load-checked. With an
        odd count of levels the port inverter drives the tops of both trees
@@ -317,9 +317,9 @@ Findings
        flop.
      - moderate
      - With an odd count the trunk's load is taken from the pin, and above
-       0.45 pF each tree gets a clkbuf_16 root, which keeps the polarity. With
-       an even count the trunk carries only the two roots, and the tree step
-       prints its load.
+       the top limit (0.55 pF) each tree gets a clkbuf_16 root, which keeps
+       the polarity. With an even count the trunk carries only the two
+       roots, and the tree step prints its load.
      - the tree step's log (``trunk of 2 loads, 0.51 pF`` at density 0.65,
        timed at 0.428 pF and 0.46 ns of slew in runs/cts_2.rst),
        ``make tree-insertion``
@@ -332,8 +332,8 @@ Findings
      - None in the tree script. The spread is measured on the built tree at
        every corner, and the sign-off command judges port skew on the routed
        layout.
-     - runs/cts_2.rst (at most 0.39 ns from the mean at ss), the sign-off
-       clocks check
+     - runs/cts_2.rst (no register over 0.5 ns from the mean at any corner,
+       11 clock gate copies 0.58 ns early at ss), the sign-off clocks check
    * - T4
      - Adding 0.05 to 0.55 gives 0.6000000000000001, so the stall rule stops
        without trying its documented 0.60 pF step.

@@ -950,6 +950,10 @@ driver and its loads). These loads set the shape:
    * - Macro levels
      - 0.45, then 0.55
      - the macro pins lie along both rows, up to 2.6 mm apart
+   * - Top of each tree
+     - 0.55
+     - eight items at most, so that the placed top items of the register
+       tree need no fifth level
 
 Every flop is reached through the port inverter, a root, the same count of
 inverter levels and one leaf driver, which is a copy of its clock gate for a
@@ -958,7 +962,7 @@ each cluster of its flops, takes the gate's enable and test enable, and drives
 its flops with no buffer below it. The count of inversions is even on every
 path. The port inverter and the roots make two, so the levels are even in
 number. With an odd count the port inverter drives the top of each tree
-through the trunk, and where that net would carry more than 0.45 pF from the
+through the trunk, and where that net would carry more than 0.55 pF from the
 pin, each tree gets a clkbuf_16 root instead, which keeps the polarity.
 
 The 20 macro clock pins have a tree of their own. An inverter beside each pin
@@ -969,9 +973,9 @@ registers.
 
 The stages below are those of the path to the latest flop of the built tree
 on the final placement (``runs/cts_2.rst``), at the slow corner with the 5%
-derate and placement parasitics. Every stage runs at 0.25 to 0.46 ns of input
+derate and placement parasitics. Every stage runs at 0.25 to 0.47 ns of input
 slew rather than the 0.22 ns of the table above, so each inverter stage takes
-0.38 to 0.49 ns.
+0.36 to 0.60 ns.
 
 .. list-table::
    :header-rows: 1
@@ -989,31 +993,31 @@ slew rather than the 0.22 ns of the table above, so each inverter stage takes
      - 0.20
    * - Port inverter and trunk
      - clkinv_16
-     - 0.43
-     - 0.45
-     - 0.65
-   * - Register root
+     - 0.38
+     - 0.42
+     - 0.62
+   * - Register root, to four top items
      - clkinv_16
-     - 0.24
-     - 0.49
-     - 1.14
+     - 0.46
+     - 0.60
+     - 1.22
    * - Levels 4 to 2
      - clkinv_16
-     - 0.29 to 0.33
-     - 0.41 to 0.44
-     - 2.40
+     - 0.24 to 0.30
+     - 0.36 to 0.46
+     - 2.44
    * - Level 1, to 16 gates and leaves
      - clkinv_16
-     - 0.22
+     - 0.25
      - 0.38
-     - 2.78
-   * - Clock gate copy, five flops
+     - 2.82
+   * - Clock gate copy, seven flops
      - sdlclkp_4
-     - 0.03
-     - 0.48
-     - 3.25
+     - 0.04
+     - 0.51
+     - 3.32
 
-About 0.25 ns is left against 3.5 ns. Routed parasitics move the figure by a
+About 0.18 ns is left against 3.5 ns. Routed parasitics move the figure by a
 few percent (``runs/route_2.rst``). ``make tree-insertion`` measures the built
 tree from the port with placement parasitics and fails above 3.5 ns, and
 ``make insertion-delay`` measures the routed layout.
@@ -1029,10 +1033,10 @@ A driver stands at the centroid of its loads, or beside a macro where the
 centroid falls on one, and detailed placement then legalizes it. The flow's
 inverter cloning and its tree builder are not run on the built trees.
 
-On the final placement the core_clk tree has 1,618 leaf drivers, four
+On the final placement the core_clk tree has 1,637 leaf drivers, four
 register levels and four macro levels, and reaches the latest flop in
-3.254 ns with placement parasitics. Every clock pin stays under 150 ps at the
-typical corner, and the port registers lie within 0.39 ns of their mean at
+3.322 ns with placement parasitics. Every clock pin stays under 150 ps at the
+typical corner, and the port registers lie within 0.31 ns of their mean at
 the slow corner (``runs/cts_2.rst``).
 
 The first built tree, with clkbuf_16 at every level, a buffer level under

@@ -35,7 +35,9 @@ LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 0.05
+# route_2 lost up to 0.12 ns of hold slack between the global-route estimate
+# and extraction, so hold is repaired to 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Synthesis
 # On sky130hd the area script is the one that maps for delay, and the stock
@@ -69,10 +71,11 @@ export PDN_TCL = flow/scripts/pdn.tcl
 # Placement
 # Routability-driven placement reads the global route's layer adjustments and
 # inflates cells on a flat block with SRAMs, so it is off. The soft blockages
-# over the channels keep their mouths free instead. At a density of 0.65 the
-# logic gathers closer to its macros and ports than at 0.50, and the built
-# core_clk tree reached its farthest flop 0.29 ns sooner (runs/cts_2.rst).
-export PLACE_DENSITY = 0.65
+# over the channels keep their mouths free instead. A denser placement brings
+# the logic closer to its macros and ports and shortens the core_clk tree
+# (3.546 ns at 0.50, 3.254 ns at 0.65), but at 0.65 global routing overflowed
+# in the exchange cache. 0.60 routes (runs/cts_2.rst, runs/route_3.rst).
+export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
@@ -96,6 +99,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+# Antennas are repaired once, in the hook above, with a margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Stage inputs that ORFS does not track
 # A change to a setting of this file needs the flow restarted from the stage

@@ -49,37 +49,54 @@ more than 0.45 pF on the trunk.
 b. Placement for the tree
 -------------------------
 
-The placement density was raised from 0.50 to 0.65, so that the logic gathers
-nearer its macros and ports (``runs/cts_2/place_ft50.png``, ``runs/cts_2/place_ft65.png``). Both
-runs used the flow of this record, with the scan enable and reset trees of
-place_5.
+The placement density was raised from 0.50 so that the logic gathers nearer
+its macros and ports (``runs/cts_2/place_ft50.png``,
+``runs/cts_2/place_ft65.png``). Every run used the flow of this record, with
+the scan enable and reset trees of place_5. At 0.65 global routing
+overflowed in the exchange cache, where the gate copies, their clock nets and
+the cache's muxes meet (129 overflows after 30 extra iterations, max 2 a
+routing cell; ``runs/route_3/congestion_065.png``)::
 
-=========================  ==============  ==============
-Figure                     Density 0.50    Density 0.65
-=========================  ==============  ==============
-Leaf drivers               1,761           1,618
-core_clk latest (ss)       3.546 ns FAIL   3.254 ns PASS
-core_clk earliest (ss)     2.552 ns        2.421 ns
-Port registers, mean (ss)  3.158 ns        2.875 ns
-Port registers, spread     -0.418/+0.238   -0.386/+0.261
-Port registers, tt / ff    1.892 / 1.359   1.729 / 1.249
-Clock pins over 150 ps tt  0 (0.122 ns)    0 (0.120 ns)
-pcs_clk, reg_clk latest    --              2.105, 1.143 ns
-=========================  ==============  ==============
+  met3            621352        164269           26.44%             2 /  0 / 92
+  met4            397281         64266           16.18%             1 /  1 / 33
+  [ERROR GRT-0116] Global routing finished with congestion.
 
-No port register lies more than 0.5 ns from its mean at any corner in either
-run. The flow keeps a density of 0.65.
+At 0.60 global routing ended with no overflow. Four placed top items of the
+register tree first spread over more than the 0.45 pF top limit, so a fifth
+level and clkbuf_16 roots were added (3.479 ns). With a top net of up to
+0.55 pF (``top_limit``), the tree keeps four levels and inverter roots.
 
-Path to the latest flop at 0.65 (``exchanges.cache.slot[21].data[10]``)::
+=========================  ============  ============  ============  ============
+Figure                     0.50          0.65          0.60, top     0.60, top
+                                                       0.45 pF       0.55 pF
+=========================  ============  ============  ============  ============
+Leaf drivers               1,761         1,618         1,637         1,637
+core_clk latest (ss)       3.546 FAIL    3.254 PASS    3.479 PASS    3.322 PASS
+core_clk earliest (ss)     2.552         2.421         2.556         2.350
+Port registers, mean (ss)  3.158         2.875         --            2.860
+Port registers, spread     -0.418/+0.238 -0.386/+0.261 --            -0.582/+0.306
+Means at tt / ff           1.892/1.359   1.729/1.249   --            1.718/1.234
+Clock pins over 150 ps tt  0 (0.122)     0 (0.120)     --            0 (0.121)
+Global route overflow      not run       129           0             see route_3
+=========================  ============  ============  ============  ============
+
+Times are in ns. At 0.60 with the 0.55 pF top (the flow's setting, run again
+on 8 threads in ``make cts``), 11 clock gate copies of
+``receive_read.output_queue``, whose enables come from ``rxp_`` ports, lie
+0.58 ns ahead of the mean at ss. They are clock gates, reached one stage
+before their flops. No register lies more than 0.5 ns from the mean at any
+corner, and the gate copies stay within it at tt and ff.
+
+Path to the latest flop at 0.60 (``exchanges.cache.slot[16].data[60]``)::
 
   1    0.056    0.254    0.197    0.197 ^ core_clk (in)
-  2    0.428    0.461    0.453    0.650 v core_clk_port_driver/Y (sky130_fd_sc_hd__clkinv_16)
-  2    0.237    0.266    0.491    1.141 ^ core_clk_root_0/Y (sky130_fd_sc_hd__clkinv_16)
-  3    0.316    0.342    0.411    1.552 v core_clk_level_4_1/Y (sky130_fd_sc_hd__clkinv_16)
-  3    0.288    0.297    0.409    1.961 ^ core_clk_level_3_5/Y (sky130_fd_sc_hd__clkinv_16)
-  3    0.333    0.362    0.438    2.399 v core_clk_level_2_17/Y (sky130_fd_sc_hd__clkinv_16)
-  16   0.221    0.251    0.376    2.775 ^ core_clk_level_1_65/Y (sky130_fd_sc_hd__clkinv_16)
-  5    0.029    0.167    0.478    3.254 ^ exchanges.cache.slot[21].gate.gate_copy_6/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+  2    0.380    0.409    0.422    0.619 v core_clk_port_driver/Y (sky130_fd_sc_hd__clkinv_16)
+  4    0.464    0.467    0.602    1.221 ^ core_clk_root_0/Y (sky130_fd_sc_hd__clkinv_16)
+  2    0.236    0.280    0.458    1.679 v core_clk_level_4_3/Y (sky130_fd_sc_hd__clkinv_16)
+  3    0.263    0.268    0.361    2.040 ^ core_clk_level_3_7/Y (sky130_fd_sc_hd__clkinv_16)
+  3    0.297    0.323    0.397    2.437 v core_clk_level_2_20/Y (sky130_fd_sc_hd__clkinv_16)
+  16   0.253    0.263    0.378    2.815 ^ core_clk_level_1_71/Y (sky130_fd_sc_hd__clkinv_16)
+  7    0.035    0.193    0.506    3.321 ^ exchanges.cache.slot[16].gate.gate_copy_15/GCLK (sky130_fd_sc_hd__sdlclkp_4)
 
 c. Clock entry and root
 -----------------------
@@ -111,8 +128,10 @@ repair then found no setup miss and added 558 hold buffers::
   [INFO RSZ-0098] No setup violations found
   [INFO RSZ-0032] Inserted 558 hold buffers.
 
-The tree is unchanged by either repair (``runs/cts_2/insertion_delay.txt``,
-``make tree-insertion`` on 8 threads: 3.254 ns).
+The tree is unchanged by either repair. On the flow's final settings (density
+0.60) the repair after the tree buffered 165 nets, found no setup miss and
+added 432 hold buffers, and ``make tree-insertion`` read 3.322 ns
+(``runs/cts_2/insertion_delay.txt``).
 
 Not checked
 -----------

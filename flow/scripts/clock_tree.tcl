@@ -71,12 +71,13 @@ proc pin_cap {iterm} {
 # start at 0.35 pF and take more only where a level would not halve its loads.
 # A macro clock pin has an inverter of its own beside it, within the clock-pin
 # slew limit, and the macro levels above reach across the rows with longer
-# nets. A top net may carry 0.45 pF.
+# nets. A top net may carry 0.55 pF, so that four placed top items need no fifth
+# level.
 set gate_limit {16 0.042}
 set leaf_limit {40 0.11}
 set level_limits {{32 0.30} {8 0.35}}
 set macro_limits {{2 0.12} {8 0.45} {8 0.55}}
-set top_limit {8 0.45}
+set top_limit {8 0.55}
 
 proc iterm_location {iterm} {
     set inst [$iterm getInst]
