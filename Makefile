@@ -14,7 +14,7 @@ LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib
 
-.PHONY: synth floorplan place cts global-route route finish insertion-delay tree-insertion scan-shift four-state \
+.PHONY: synth floorplan place cts global-route route finish insertion-delay tree-insertion insertion-corners scan-shift four-state \
     check-withdrawn-final signoff early check-floorplan check-withdrawn place-timing place-image \
     all function place-global early-global check-floorplan-global ci
 
@@ -67,6 +67,17 @@ insertion-delay: finish
 tree-insertion: cts
 	DELAY_ODB=$(FLOW_RESULTS)/4_1_cts.odb DELAY_SPEF= DELAY_LIBERTY="$(SLOW_LIBS)" \
 	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_cts.txt \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+
+# Insertion delay of the routed layout at the typical and fast corners, for
+# the integration notes; the 3.5 ns limit is the slow corner's
+TT_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/$(SRAM).lib
+insertion-corners: finish
+	DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef DELAY_LIBERTY="$(TT_LIBS)" \
+	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_tt.txt \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+	DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef DELAY_LIBERTY="$(FAST_LIBS)" \
+	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_ff.txt \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
 
 # Gate-level simulations of the final netlist

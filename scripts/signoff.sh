@@ -48,6 +48,7 @@ step floorplan make check-floorplan
 step withdrawn make check-withdrawn-final
 step tree make tree-insertion
 step insertion make insertion-delay
+step corners make insertion-corners
 step scan make scan-shift
 step four_state make four-state
 step views make views
