@@ -48,5 +48,17 @@ Worst setup slack after detailed placement   +0.96 ns     +0.81 ns
 ===========================================  ===========  ===========
 
 The scan enable took 305 buffers in two levels, and the reset 28 in one. CI
-still places the whole design with the flow's own settings. CI time was not
-measured in this run. It follows when CI next runs on a clean clone.
+still places the whole design with the flow's own settings.
+
+``.ci/run`` on a clean clone of commit 86851d4, with an empty ``HOME``, ended
+``ci: 5 passed, 0 failed`` in 777 s, against 2,792 s on commit 1029d19:
+
+====================  =========
+CI step               Time (s)
+====================  =========
+function              120
+withdrawn             40
+flow (to 3_3)         499
+early                 89
+floorplan             29
+====================  =========
