@@ -112,7 +112,7 @@ centre macro.
 Clock gate enables
 ------------------
 
-Each gate copy is a new load on its gate's enable, so about 1,600 copies
+Each gate copy is a new load on its gate's enable, so about 1,500 copies
 triple the enable fanout. The first repair after the tree left 34 enables
 short, the worst -2.086 ns, on a ``nor2_2`` that drove 17 copies across the
 band::
@@ -137,6 +137,6 @@ Not checked
 -----------
 
 The trials use placement parasitics. Clock-gate enable timing with about
-1,600 gate copies is judged by the flow's repair and the sign-off run, not
+1,500 gate copies is judged by the flow's repair and the sign-off run, not
 here. The a and c trials ran on an earlier placement, and their databases
 are not kept.
