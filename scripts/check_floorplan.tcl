@@ -274,7 +274,7 @@ proc scan_sinks {net} {
         set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             set flop [$iterm getInst]
-        } elseif {[regexp {__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [$master getName]]} {
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lassign [scan_sinks [$output getNet]] found more
