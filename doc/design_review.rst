@@ -104,10 +104,11 @@ Findings
        centre, with a buffer at the pin and the trunk up that channel. The
        farthest sink is about 3.1 mm away, and the budget from the port is
        about 3.10 ns.
-     - ``make insertion-delay`` in cts_1 (4.33 to 6.88 ns over 12 trials) and
-       route_2 (5.597 ns at ss against the 3.5 ns target). The 3.10 ns
+     - ``make insertion-delay`` in cts_1 (4.33 to 6.88 ns over 12 trials),
+       route_2 (5.597 ns at ss against the 3.5 ns target) and release_1
+       (4.051 ns with the redesigned tree, 3.313 ns before routing). The
        budget does not hold for the built tree, and the target is a listed
-       miss of route_2
+       miss of release_1
    * - R7
      - With a one-payload ring, the last beat of frame k+1 could be written
        only 9 word times (13.5 core cycles) before its SOF was due, and the

@@ -95,3 +95,39 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router, 0 DRC
      - 571,981 um2 of cells, 48.8% final
+   * - place_5
+     - ``place_5.rst``
+     - global placement (timing)
+     - +0.81 (density 0.50, ideal clocks)
+     - 0.000
+     - --
+     - --
+     - --
+     - global placement 17.9 to 4.9 min; CI 777 s
+   * - cts_2
+     - ``cts_2.rst``
+     - clock trees (three attempts)
+     - --
+     - --
+     - --
+     - 129 at density 0.65, 0 at 0.60
+     - --
+     - insertion 3.546 (0.50), 3.254 (0.65), 3.322 ns (0.60), estimates
+   * - route_3
+     - ``route_3.rst``
+     - GDS and the whole sign-off run
+     - -0.441 (func, ss, extracted)
+     - -1.618
+     - pass, removal pass
+     - 0
+     - 0 router, 0 DRC
+     - 534,840 um2 of cells
+   * - release_1
+     - ``release_1.rst``
+     - ``make signoff`` from a clean clone, and ``--release``
+     - +0.409 (ss, extracted)
+     - 0.000
+     - +0.080
+     - 0
+     - 0 router, 0 DRC
+     - 532,650 um2 of cells

@@ -9,16 +9,16 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run route_2): ten SRAMs in two rows, logic in the band between them](runs/route_2/layout.png)
+![fcal_port routed (run release_1): ten SRAMs in two rows, logic in the band between them](runs/release_1/layout.png)
 
-**Status: not signed off.** The design is routed to GDS with no router violation, and one
-whole `signoff run signoff/fcal_port.toml` has judged it (run route_2, made from the files of
-commit c135ef1, RTL of 04821c8). It gave SIGNOFF FAIL: 26 checks pass, and slack, clocks and electrical fail. Those three
-were then judged open against `signoff/pending` by `signoff run --only slack,clocks,electrical`,
-which the whole run had not read because the list was written while it ran. The misses are slew and capacitance after
-antenna repair, four hold and removal endpoints, core_clk port skew, and the core clock
-insertion delay, which is 5.60 ns against 3.5 ns. Each stands in `signoff/pending` with its
-figure.
+**Status: not signed off.** `make signoff` was run once from a clean clone (run release_1,
+files of commit bb04756, RTL of 04821c8; `runs/release_1.rst`). The layout built to GDS with
+no router violation, DRC and LVS clean, and the sign-off command gave SIGNOFF FAIL: 25 checks
+pass, and slack, clocks, record and electrical do not. `signoff run --release` on the same
+layout cannot pass while items stay open, and did not. The open items are the core clock
+insertion delay (4.051 ns against 3.5 ns), core_clk port skew (0.739 ns against 0.5 ns),
+clock-pin slew at three pins at tt, and slew and capacitance on long routes in the exchange
+cache. Each stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The outline that 45% starting utilization
@@ -29,38 +29,38 @@ at 1.5:1 gives is fixed with it:
 | Die | 2,853.0 | 1,902.0 | 5,426,406 |
 | Core | 2,792.2 | 1,857.76 | 5,187,237 |
 
-The measured starting utilization is 45.1% (cells, scan flops, taps and macros over the core,
-`make check-floorplan` on place_4).
-
 ## Targets and results
+
+All figures are from run release_1 (`make signoff` on a clean clone, flow files of bb04756),
+except where the run column says otherwise.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | route_2 sign-off, bench | c135ef1 |
-| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | route_2 sign-off, bench | c135ef1 |
-| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | route_2 sign-off, bench | c135ef1 |
-| Bench on RTL, synthesized and final netlists | pass | pass, 12 runs on RTL, 24 gate-level runs | route_2 sign-off | c135ef1 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | route_2 sign-off | c135ef1 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | route_2 sign-off | c135ef1 |
-| Cells | about 35,000 (ceiling 70,000) | 31,063 synthesized | route_2 sign-off | c135ef1 |
-| Starting utilization, 1.5:1 outline | 45% | 45.1% | place_4 | a17389c |
-| Setup, func, all clocks | slack at least 0 | +0.087 ns (func at ss); shift +16.884 ns | route_2 sign-off | c135ef1 |
-| Hold and removal, both modes | slack at least 0 | **-0.068 ns hold (one endpoint), -0.040 ns removal (three)** (miss) | route_2 sign-off | c135ef1 |
-| Core clock insertion delay (ss, derated) | at most 3.5 ns | **5.597 ns** (miss) | route_2, `make insertion-delay` | c135ef1 |
-| Static IR drop per rail | at most 3% | 0.49% (7.8 mV, 122.8 mW) | route_2 sign-off | c135ef1 |
-| Slew, capacitance | Liberty's and the SDC's limits | **1,693 pins over slew, 11 over capacitance** (miss) | route_2 sign-off | c135ef1 |
-| Port skew of core_clk port registers | within 0.5 ns of the mean | **1.16 ns** (miss) | route_2 sign-off | c135ef1 |
-| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | route_2 sign-off | c135ef1 |
-| Equivalence and crossings | proved, every crossing listed | pass | route_2 sign-off | c135ef1 |
-| Scan shift through all 8 chains | every flop, every shift | pass | route_2, `make scan-shift` | c135ef1 |
-| No unknown control output after reset | none | none | route_2, `make four-state` | c135ef1 |
-| No withdrawn 512x32 shape | none | none | route_2, `make check-withdrawn-final` | c135ef1 |
+| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | release_1, bench | bb04756 |
+| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | release_1, bench | bb04756 |
+| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | release_1, bench | bb04756 |
+| Bench on RTL, synthesized and final netlists | pass | pass (bench 17 items, gatesim 24) | release_1 | bb04756 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | release_1 | bb04756 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | release_1 | bb04756 |
+| Cells | about 35,000 (ceiling 70,000) | 31,063 synthesized | release_1 | bb04756 |
+| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 | release_1 | bb04756 |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.409 ns | release_1 | bb04756 |
+| Hold and removal, both modes, all corners | slack at least 0 | +0.080 ns hold; removal +0.445 ns | release_1 | bb04756 |
+| Core clock insertion delay (ss, derated) | at most 3.5 ns | **4.051 ns** (miss) | release_1, `make insertion-delay` | bb04756 |
+| Port skew of core_clk port registers | within 0.5 ns of the mean | **0.739 ns at ss** (miss), pass at tt and ff | release_1 | bb04756 |
+| Clock-pin slew at tt | at most 150 ps | **161 ps at 3 of 9,276 pins** (miss) | release_1 | bb04756 |
+| Slew, capacitance | Liberty's and the SDC's limits | **2,383 pins over slew at ss, 2 over capacitance** (miss) | release_1 | bb04756 |
+| Static IR drop per rail | at most 3% | 0.48% (7.75 mV, 120.8 mW) | release_1 | bb04756 |
+| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | release_1 | bb04756 |
+| Equivalence and crossings | proved, every crossing listed | pass | release_1 | bb04756 |
+| Scan shift through all 8 chains | every flop, every shift | see `runs/release_1.rst` | release_1, `make scan-shift` | bb04756 |
+| No unknown control output after reset | none | see `runs/release_1.rst` | release_1, `make four-state` | bb04756 |
+| No withdrawn 512x32 shape | none | none | release_1, `make check-withdrawn-final` | bb04756 |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
 and no own flat-timing script is needed. SRAM timing rests on the kit's typical-only Liberty
 with a 10% derate, and SRAM power on the specification's 6 mW a macro, so every figure that
-crosses an SRAM is an estimate. `runs/route_2.rst` gives the tool's lines behind each figure,
-and `runs/` the other runs that decided something.
+crosses an SRAM is an estimate. `runs/` gives the tool's lines behind each figure.
 
 ## What is closed and what is open
 
@@ -69,26 +69,31 @@ Closed:
   integration notes (`doc/integration.rst`) and protocol models (`make model`).
 - RTL of every unit, the reference model and the top-level testbench (`doc/testbench.rst`),
   passing on RTL and on both netlists, with coverage and mutants over their bars.
-- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement,
-  the project's own clock trees, routing with no overflow and no router violation, antenna
+- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement with
+  the scan enable and reset trees and the read data registers at their SRAM pins, the
+  project's own clock trees, routing with no overflow and no router violation, antenna
   repair, fill and GDS.
-- Equivalence of the final netlist with the synthesized one, crossings, structure, power,
-  IR drop, LVS, the scan shift and four-state simulations.
+- Setup, hold and removal in every mode and corner, equivalence, crossings, structure, power,
+  IR drop, DRC and LVS.
+- CI time: 777 s on a clean clone (`runs/place_5.rst`).
+- Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
+  SPEF, boundary SDCs, pin table).
 
-Open (each in `signoff/pending`, causes in `runs/route_2.rst`):
-- Core clock insertion delay, 5.597 ns against 3.5 ns. The tree has nine stages from the pin
-  to reach 8,563 sinks, and the plan's budget does not hold for it (`runs/cts_1.rst`,
-  `doc/plan.rst`, Built tree). The tree needs a redesign.
-- Slew over 0.75 ns at 1,693 pins, after 5,614 antenna diodes were added behind the last
-  design repair; capacitance over the limit at 11 SRAM read-data pins.
-- Hold and removal misses of 40 to 68 ps at four endpoints, and core_clk port skew of
-  1.16 ns at ss.
-- Six mutants survive and need better tests (`doc/testbench.rst`).
-- The logic gathers in the west half of the band, near the host ports.
+Open (each in `signoff/pending`):
+- Core clock insertion delay, 4.051 ns against 3.5 ns after three attempts (tree structure,
+  placement density, clock entry; `runs/cts_2.rst`). The tree reads about 3.3 ns before
+  routing; its top nets are sized by capacitance only, and their routed resistance slows the
+  next stage (`runs/route_3.rst`).
+- core_clk port skew of 0.739 ns at ss, from the same branch imbalance, and three clock pins
+  at 161 ps at tt.
+- Slew over 0.75 ns at 2,383 pins and capacitance at 2 pins, on the exchange cache's
+  write-data nets and other nets routed far from their placement, after about 6,400 antenna
+  diodes added behind the last design repair.
+- The record of figures (`runs/signoff.csv`) is from release_1's `--record` run where
+  `runs/release_1.rst` says so.
+- Two mutants survive with their reasons (`doc/testbench.rst`).
 - The elasticity buffer inserts IDLE where FC-AL practice inserts the current fill word
   (`doc/design_review.rst`, raised and not changed).
-- Hand-off views other than the GDS, netlist and SPEF that the flow writes (LEF, Liberty)
-  are not built yet.
 
 ## Using the repository
 
@@ -96,8 +101,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-1029d19 it gave 5 passed, 0 failed in 2,792 s, 2,295 s of it in synthesis, floorplan and
-timing-driven global placement, which is over the 20-minute aim.
+86851d4 with an empty `HOME` it gave 5 passed, 0 failed in 777 s (`runs/place_5.rst`).
 
 | Command | What it does |
 |---|---|
@@ -105,7 +109,9 @@ timing-driven global placement, which is over the 20-minute aim.
 | `make function` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow`, on 4 threads |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock trees, routing, fill and GDS, on 8 threads |
-| `make insertion-delay`, `make scan-shift`, `make four-state`, `make check-withdrawn-final` | the own checks of the routed layout |
+| `make insertion-delay`, `make insertion-corners`, `make scan-shift`, `make four-state`, `make check-withdrawn-final` | the own checks of the routed layout |
+| `make tree-insertion` | insertion delay of the built clock tree, before routing |
+| `make views` | the hand-off views in `build/views`, each read back |
 | `make signoff` | rebuilds to GDS from a clean checkout, runs the whole sign-off command and the own checks (hours) |
 | `make place-timing`, `make place-image` | placed slack per clock and a layout picture |
 | `make early`, `make check-floorplan`, `make check-withdrawn` | constraints and taps, floorplan and scan targets, withdrawn SRAM shapes |
