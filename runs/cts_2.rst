@@ -1,5 +1,5 @@
 cts_2: the redesigned core_clk tree, three attempts
-=================================================
+===================================================
 
 route_2's tree reached its latest flop in 5.597 ns against 3.5 ns, in nine
 stages with upper nets near 0.3 pF and slews near the SDC's 0.75 ns. Three
@@ -66,19 +66,18 @@ register tree first spread over more than the 0.45 pF top limit, so a fifth
 level and clkbuf_16 roots were added (3.479 ns). With a top net of up to
 0.55 pF (``top_limit``), the tree keeps four levels and inverter roots.
 
-=========================  ============  ============  ============  ============
-Figure                     0.50          0.65          0.60, top     0.60, top
-                                                       0.45 pF       0.55 pF
-=========================  ============  ============  ============  ============
-Leaf drivers               1,761         1,618         1,637         1,637
-core_clk latest (ss)       3.546 FAIL    3.254 PASS    3.479 PASS    3.322 PASS
-core_clk earliest (ss)     2.552         2.421         2.556         2.350
-Port registers, mean (ss)  3.158         2.875         --            2.860
-Port registers, spread     -0.418/+0.238 -0.386/+0.261 --            -0.582/+0.306
-Means at tt / ff           1.892/1.359   1.729/1.249   --            1.718/1.234
-Clock pins over 150 ps tt  0 (0.122)     0 (0.120)     --            0 (0.121)
-Global route overflow      not run       129           0             see route_3
-=========================  ============  ============  ============  ============
+=========================  =============  =============  =================  =================
+Figure                     0.50           0.65           0.60, top 0.45 pF  0.60, top 0.55 pF
+=========================  =============  =============  =================  =================
+Leaf drivers               1,761          1,618          1,637              1,637
+core_clk latest (ss)       3.546 FAIL     3.254 PASS     3.479 PASS         3.322 PASS
+core_clk earliest (ss)     2.552          2.421          2.556              2.350
+Port registers, mean (ss)  3.158          2.875          --                 2.860
+Port registers, spread     -0.418/+0.238  -0.386/+0.261  --                 -0.582/+0.306
+Means at tt / ff           1.892/1.359    1.729/1.249    --                 1.718/1.234
+Clock pins over 150 ps tt  0 (0.122)      0 (0.120)      --                 0 (0.121)
+Global route overflow      not run        129            0                  see route_3
+=========================  =============  =============  =================  =================
 
 Times are in ns. At 0.60 with the 0.55 pF top (the flow's setting, run again
 on 8 threads in ``make cts``), 11 clock gate copies of

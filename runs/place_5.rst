@@ -37,15 +37,14 @@ so that the placer keeps them, and ``flow/scripts/place_capture.tcl`` releases
 them for later repair. The core reset tree is also the timed distribution of
 the reset to its 867 loads: one level of 28 buffers from the synchronizer.
 
-===========================================  ===========  ===========
-Run                                          Before       After
-===========================================  ===========  ===========
-Repair alone on ``3_2_place_iop.odb``         1,320 s      263 s
-Global placement in the flow, density 0.50    17 min 52 s  4 min 53 s
-Global placement in the flow, density 0.65    15 min 42 s  4 min 33 s
-Worst setup slack after detailed placement   +0.96 ns     +0.81 ns
-(density 0.50, ideal clocks, flow report)
-===========================================  ===========  ===========
+======================================================================  ===========  ==========
+Run                                                                     Before       After
+======================================================================  ===========  ==========
+Repair alone on ``3_2_place_iop.odb``                                   1,320 s      263 s
+Global placement in the flow, density 0.50                              17 min 52 s  4 min 53 s
+Global placement in the flow, density 0.65                              15 min 42 s  4 min 33 s
+Worst setup slack after detailed placement, density 0.50, ideal clocks  +0.96 ns     +0.81 ns
+======================================================================  ===========  ==========
 
 The scan enable took 305 buffers in two levels, and the reset 28 in one. CI
 still places the whole design with the flow's own settings.
