@@ -1,6 +1,6 @@
-==========================================
+===========================================
 First synthesis and the exchange cache size
-==========================================
+===========================================
 
 The specification plans fcal_port at about 35,000 cells and lets the active-exchange cache
 take 16 to 48 entries after trial synthesis. The first synthesis of the full RTL was run
