@@ -4,9 +4,11 @@ fcal_port release 1.0
 
 Release 1.0 is the fcal_port block as built by ``make signoff`` from a clean
 clone of commit bb04756 (run release_1, ``runs/release_1.rst``), with the RTL
-frozen at commit 04821c8. It is **not signed off**: the sign-off command gave
-SIGNOFF FAIL, and ``signoff run --release`` cannot pass while the items below
-stay open.
+frozen at commit 04821c8. It is **not signed off**. The sign-off command gave
+SIGNOFF FAIL in the run, then SIGNOFF OPEN with the pending rows and record of
+this release (26 checks pass, clocks and electrical open), and ``signoff run
+--release`` gave SIGNOFF FAIL, because an open item fails under the release
+bars.
 
 Contents
 ========

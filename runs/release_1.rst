@@ -83,9 +83,19 @@ electrical                                open: 2,383 pins over slew at ss, 31 a
 -------------------------
 
 Run on the same layout with ``signoff/pending`` of commit c18c9e3, which lists
-release_1's misses.
+release_1's misses, and ``runs/signoff.csv`` as route_2 left it::
 
-To be read.
+  SIGNOFF FAIL fcal_port (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so clocks and electrical fail on
+the listed misses. ``record`` failed on route_2's figures. A separate
+``signoff run --record`` on the same layout then wrote release_1's figures to
+``runs/signoff.csv`` and ended::
+
+  SIGNOFF OPEN fcal_port (not signed off): 26 passed; open: clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+With the pending rows of c18c9e3, slack passes (setup +0.409 ns, hold
++0.080 ns), and every other miss is listed.
 
 Comparison with route_3
 -----------------------

@@ -14,8 +14,11 @@ table and the login context).
 **Status: not signed off.** `make signoff` was run once from a clean clone (run release_1,
 files of commit bb04756, RTL of 04821c8; `runs/release_1.rst`). The layout built to GDS with
 no router violation, DRC and LVS clean, and the sign-off command gave SIGNOFF FAIL: 25 checks
-pass, and slack, clocks, record and electrical do not. `signoff run --release` on the same
-layout cannot pass while items stay open, and did not. The open items are the core clock
+pass, and slack, clocks, record and electrical do not. Slack and record failed on route_2's
+pending rows and figures, which `signoff/pending` and `runs/signoff.csv` now replace; with them
+a `signoff run --record` on the same layout gave SIGNOFF OPEN (26 passed; clocks and
+electrical open). `signoff run --release` cannot pass while items stay open, and gave SIGNOFF
+FAIL on clocks, electrical and the old record. The open items are the core clock
 insertion delay (4.051 ns against 3.5 ns), core_clk port skew (0.739 ns against 0.5 ns),
 clock-pin slew at three pins at tt, and slew and capacitance on long routes in the exchange
 cache. Each stands in `signoff/pending` with its figure and cause.
@@ -53,8 +56,8 @@ except where the run column says otherwise.
 | Static IR drop per rail | at most 3% | 0.48% (7.75 mV, 120.8 mW) | release_1 | bb04756 |
 | Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | release_1 | bb04756 |
 | Equivalence and crossings | proved, every crossing listed | pass | release_1 | bb04756 |
-| Scan shift through all 8 chains | every flop, every shift | see `runs/release_1.rst` | release_1, `make scan-shift` | bb04756 |
-| No unknown control output after reset | none | see `runs/release_1.rst` | release_1, `make four-state` | bb04756 |
+| Scan shift through all 8 chains | every flop, every shift | pass, 2,848 shifts | release_1, `make scan-shift` | bb04756 |
+| No unknown control output after reset | none | none | release_1, `make four-state` | bb04756 |
 | No withdrawn 512x32 shape | none | none | release_1, `make check-withdrawn-final` | bb04756 |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
@@ -89,8 +92,6 @@ Open (each in `signoff/pending`):
 - Slew over 0.75 ns at 2,383 pins and capacitance at 2 pins, on the exchange cache's
   write-data nets and other nets routed far from their placement, after about 6,400 antenna
   diodes added behind the last design repair.
-- The record of figures (`runs/signoff.csv`) is from release_1's `--record` run where
-  `runs/release_1.rst` says so.
 - Two mutants survive with their reasons (`doc/testbench.rst`).
 - The elasticity buffer inserts IDLE where FC-AL practice inserts the current fill word
   (`doc/design_review.rst`, raised and not changed).
