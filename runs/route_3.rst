@@ -49,7 +49,8 @@ netlist is written, and only the final report and GDS merge ran again.
 Clock insertion delay
 ---------------------
 
-``make insertion-delay`` (slow corner, 5% derate, the flow's ``6_final.spef``)::
+``make insertion-delay`` (slow corner, 5% derate, the flow's ``6_final.spef``;
+``runs/route_3/insertion_delay.txt``)::
 
   core_clk: 8583 sinks, latest 3.923 ns at registers.port_name_low[21]$_DFF_PN0_/CLK, earliest 2.438 ns at rx_buffer0_bank1.macro/clk1, limit 3.500 ns
   pcs_clk: 648 sinks, latest 2.023 ns, earliest 1.845 ns, no limit
