@@ -51,8 +51,11 @@ finish: route
 
 # Clock insertion delay at the slow corner, from the routed layout
 # A limit far under the built tree must fail before the real limit is judged.
-INSERTION_DELAY = DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef \
-    DELAY_LIBERTY="$(SLOW_LIBS)" openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+# $(1) is the database, $(2) its parasitics (placement estimates if empty)
+# and $(3) the Liberty files.
+insertion_delay = DELAY_ODB=$(1) DELAY_SPEF=$(2) DELAY_LIBERTY="$(3)" \
+    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+INSERTION_DELAY = $(call insertion_delay,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(SLOW_LIBS))
 
 insertion-delay: finish
 	@if DELAY_LIMITS="$$(cat tests/cases/insertion_tight.limits)" DELAY_REPORT=build/flow/insertion_delay_tight.txt \
@@ -65,20 +68,17 @@ insertion-delay: finish
 
 # Insertion delay of the built tree, before routing, with placement estimates
 tree-insertion: cts
-	DELAY_ODB=$(FLOW_RESULTS)/4_1_cts.odb DELAY_SPEF= DELAY_LIBERTY="$(SLOW_LIBS)" \
 	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_cts.txt \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+	    $(call insertion_delay,$(FLOW_RESULTS)/4_1_cts.odb,,$(SLOW_LIBS))
 
 # Insertion delay of the routed layout at the typical and fast corners, for
 # the integration notes; the 3.5 ns limit is the slow corner's
 TT_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/$(SRAM).lib
 insertion-corners: finish
-	DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef DELAY_LIBERTY="$(TT_LIBS)" \
 	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_tt.txt \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
-	DELAY_ODB=$(FLOW_RESULTS)/6_final.odb DELAY_SPEF=$(FLOW_RESULTS)/6_final.spef DELAY_LIBERTY="$(FAST_LIBS)" \
+	    $(call insertion_delay,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(TT_LIBS))
 	DELAY_LIMITS="core_clk 3.5" DELAY_REPORT=build/flow/insertion_delay_ff.txt \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
+	    $(call insertion_delay,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(FAST_LIBS))
 
 # Gate-level simulations of the final netlist
 # Each bad case must fail before the real run is judged.

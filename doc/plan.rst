@@ -1046,3 +1046,33 @@ the slow corner (``runs/cts_2.rst``).
 The first built tree, with clkbuf_16 at every level, a buffer level under
 every clock gate and fanout of four at the lower branch levels, needed nine
 stages and read 5.597 ns routed (``runs/cts_1.rst``, ``runs/route_2.rst``).
+
+Closure on the routed layout
+----------------------------
+
+Design repair before routing works on placement and global-route estimates,
+and the routed nets come out longer. The antenna diodes are also added after
+the last repair. In release_1 this left 2,383 pins over the 0.75 ns slew limit
+at the slow corner, most of them on long single-load nets between the east
+tables and the west logic and on the exchange cache's write-data nets, and
+nine core_clk port registers more than 0.5 ns early.
+
+The flow therefore ends routing with an ECO on the detailed-routed database
+(``flow/scripts/eco.tcl``, before the fill cells), which ``make`` and ``make
+signoff`` run as part of the route stage:
+
+#. Extract the routed nets with the kit's slow-corner rules.
+#. Hold every cell with a pin on a clock net, so that the routed tree stays
+   as built, and repair slew and capacitance against the extracted nets with
+   a 10% margin.
+#. Give each core_clk port register that the tree reaches more than 0.4 ns
+   before the mean register arrival a clkbuf_4 ahead of its clock pin, one
+   for the early registers of each leaf net. The buffer adds about 0.3 ns at
+   the slow corner, and scales with the tree at tt and ff.
+#. Legalize only the new, resized and moved cells, route their nets again,
+   repair antennas on them and route once more.
+#. Extract again and report what is left.
+
+Repair margins of 30% at placement and global route were tried instead and
+left global routing with 70 overflows in the exchange cache
+(``runs/eco_1.rst``).

@@ -58,9 +58,10 @@ proc pin_cap {iterm} {
 # Every net of the tree is held under a load in pF, and every register of a
 # clock sits at the same depth below its port. A limit is a fanout and a load.
 #
-# A clock gate copy drives its registers directly. At 0.042 pF its output
-# slew stays under the 150 ps clock-pin limit at the typical corner (0.164 ns
-# into 0.052 pF in the Liberty). A clkbuf_16 leaf drives free registers up to
+# A clock gate copy drives its registers directly, up to 0.038 pF. The
+# Liberty gives 0.164 ns into 0.052 pF at the typical corner, and at 0.042 pF
+# the routed leaf nets of release_1 reached 161 ps against the 150 ps
+# clock-pin limit, because they run longer than their spanning trees. A clkbuf_16 leaf drives free registers up to
 # 0.11 pF (0.123 ns into 0.105 pF at the typical corner), so free and gated
 # registers are reached in about the same time at the slow corner (0.41 and
 # 0.49 ns).
@@ -73,7 +74,7 @@ proc pin_cap {iterm} {
 # slew limit, and the macro levels above reach across the rows with longer
 # nets. A top net may carry 0.55 pF, so that four placed top items need no fifth
 # level.
-set gate_limit {16 0.042}
+set gate_limit {16 0.038}
 set leaf_limit {40 0.11}
 set level_limits {{32 0.30} {8 0.35}}
 set macro_limits {{2 0.12} {8 0.45} {8 0.55}}
