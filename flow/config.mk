@@ -102,10 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 # Antennas are repaired once, in the hook above, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# ECO on the routed database, before the fill cells
-# Its extraction uses the kit's slow-corner rules, as the hand-off SPEF does.
-export PRE_FILLCELL_TCL = flow/scripts/eco.tcl
-export ECO_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Final netlist
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_names.tcl
 
 # Stage inputs that ORFS does not track
 # A change to a setting of this file needs the flow restarted from the stage
@@ -118,4 +116,4 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: flow/scripts/fanout_tree.tcl flow/scripts/plac
 $(FLOW_RESULTS)/3_5_place_dp.odb: flow/scripts/padding.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: flow/scripts/padding.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: flow/scripts/global_route.tcl flow/scripts/padding.tcl flow/scripts/post_global_route.tcl
-$(FLOW_RESULTS)/5_3_fillcell.odb: flow/scripts/eco.tcl flow/scripts/padding.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: flow/scripts/final_names.tcl

@@ -61,8 +61,8 @@ proc pin_cap {iterm} {
 # A clock gate copy drives its registers directly, up to 0.038 pF. The
 # Liberty gives 0.164 ns into 0.052 pF at the typical corner, and at 0.042 pF
 # the routed leaf nets of release_1 reached 161 ps against the 150 ps
-# clock-pin limit, because they run longer than their spanning trees. A clkbuf_16 leaf drives free registers up to
-# 0.11 pF (0.123 ns into 0.105 pF at the typical corner), so free and gated
+# clock-pin limit, because they run longer than their spanning trees. A
+# clkbuf_16 leaf drives free registers up to 0.11 pF (0.123 ns into 0.105 pF at the typical corner), so free and gated
 # registers are reached in about the same time at the slow corner (0.41 and
 # 0.49 ns).
 #

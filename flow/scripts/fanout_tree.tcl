@@ -64,7 +64,7 @@ proc build_fanout_tree {net_name} {
         foreach group [fanout_groups $items $group_size] {
             set name "${prefix}_tree_${level}_$index"
             set inst [odb::dbInst_create $block $buffer_master $name]
-            set out [odb::dbNet_create $block "${name}_net"]
+            set out [odb::dbNet_create $block $name]
             foreach item $group {
                 [lindex $item 0] disconnect
                 [lindex $item 0] connect $out
