@@ -7,7 +7,10 @@ traffic, limits and errors, mode changes, resets, and the area, timing, clock
 and power budgets. Findings R1 to R11 come from the first review and S1 to S5
 from a second one. T1 to T7 come from a review of the redesigned clock tree
 and the read data capture placement, given only the requirements, the plan and
-the scripts that build them. M1 to M6 come from the protocol models
+the scripts that build them, and E1 to E7 from a review of the ECO on the
+routed database in the same way. That ECO was taken out of the flow because
+the detailed router could not finish after it (runs/eco_1.rst), so E1 to E7
+describe its script as of commit b852092. M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
 must fail. Four switches of ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``,
@@ -366,6 +369,71 @@ Findings
      - minor
      - The record is written.
      - runs/cts_2.rst
+   * - E1
+     - Nets that repair splits or adds in the ECO have no parasitics in its
+       session and count with the Liberty's wire load (about 0.33 fF at
+       fanout 1, where 23 um of wire carry about 5 fF). In the resizer's own
+       view 140 pins were still over after repair, and the stage does not
+       fail on what is left.
+     - serious
+     - Not fixed. An estimate for the new nets alone would replace the
+       extracted parasitics of every other net in the session. The repair
+       keeps a 10% margin, the stage extracts again after routing and
+       reports the pins still over, and sign-off's electrical check judges
+       the final layout.
+     - not covered; the stage never finished (runs/eco_1.rst)
+   * - E2
+     - Repair resized 39 registers, and the stage then routed their clock
+       nets again after it had chosen the port registers to delay, 30 leaf
+       and gate-copy nets among them.
+     - moderate
+     - Holding every cell on a clock net was tried. Repair then could not
+       buffer a clock gate's enable net, whose loads are the gate copies
+       (RSZ-3006), so the cells are not held and the rerouted clock nets are
+       judged on the final layout.
+     - not covered; the stage never finished (runs/eco_1.rst)
+   * - E3
+     - The stage took the mean over the port registers alone, at their late
+       arrival, 3.960 ns, where the port budgets count from the mean over
+       every core_clk register at the midpoint of early and late arrival,
+       3.820 ns.
+     - moderate
+     - The stage takes the mean and each register's latency as the port
+       budgets do.
+     - the ``eco: routed`` line (0.734 ns, against sign-off's 0.739 ns on
+       release_1)
+   * - E4
+     - The port registers were collected from at most 100 paths to each
+       output, and 9 of sign-off's 636 were missing.
+     - moderate
+     - The registers are collected by fanout from the inputs and fanin to
+       the outputs. The count is still 627, so the 9 differ by another rule
+       of sign-off's. On release_1 they lie 0.33 ns early to 0.38 ns late,
+       within the stage's 0.4 ns.
+     - sign-off clocks (port skew)
+   * - E5
+     - The stage sourced the functional SDC again over the global route's
+       constraints, replacing input delays that have a reference pin, which
+       OpenSTA is known to crash on later.
+     - minor
+     - The stage keeps the global route's constraints, whose port budgets
+       already count from the built tree.
+     - the route log
+   * - E6
+     - Legalization in the ECO ran without the tie-cell padding that keeps
+       npc.2 clean.
+     - minor
+     - The padding is set before legalization and cleared before the
+       placement check, which flagged two tie cells that the routed
+       release_1 database already had beside a neighbour.
+     - sign-off drc
+   * - E7
+     - The stage was not in the flow settings, so ``make`` would not run it,
+       and an edit to it would not rebuild the route stage.
+     - minor
+     - ``flow/config.mk`` set it and listed it among the route stage's
+       inputs, until the stage was taken out.
+     - not covered; the stage was taken out (runs/eco_1.rst)
 
 Raised and not changed
 ======================

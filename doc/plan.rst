@@ -931,9 +931,10 @@ driver and its loads). These loads set the shape:
      - Load (pF)
      - Reason
    * - Clock gate copy to its flops
-     - 0.042
+     - 0.038
      - sdlclkp_4 gives 150 ps of slew into 0.047 pF at the typical corner,
-       the clock-pin limit
+       the clock-pin limit; at 0.042 pF the routed leaf nets of release_1
+       reached 161 ps
    * - clkbuf_16 leaf to free flops
      - 0.11
      - 0.123 ns of slew into 0.105 pF at the typical corner
@@ -1055,24 +1056,23 @@ and the routed nets come out longer. The antenna diodes are also added after
 the last repair. In release_1 this left 2,383 pins over the 0.75 ns slew limit
 at the slow corner, most of them on long single-load nets between the east
 tables and the west logic and on the exchange cache's write-data nets, and
-nine core_clk port registers more than 0.5 ns early.
+nine core_clk port registers more than 0.5 ns early. Three repairs were tried
+(``runs/eco_1.rst``), and none is in the flow:
 
-The flow therefore ends routing with an ECO on the detailed-routed database
-(``flow/scripts/eco.tcl``, before the fill cells), which ``make`` and ``make
-signoff`` run as part of the route stage:
+* Design repair after antenna repair at global route stopped on an
+  inconsistent parasitics state (EST-0104).
+* Repair margins of 30% at placement, after the tree and at global route
+  left global routing with 70 overflows in the exchange cache. That run also
+  carried a change of net names that moved the placement, and the changed
+  placement alone overflowed in the same place, so the margins' own share is
+  not known.
+* An ECO on the detailed-routed database repaired slew and capacitance
+  against the extracted nets and gave each early port register a clkbuf_4,
+  but the detailed router then stopped on wires of nets that the ECO had not
+  touched (DRT-1010, non-orthogonal wire), so the route stage could not
+  finish.
 
-#. Extract the routed nets with the kit's slow-corner rules.
-#. Hold every cell with a pin on a clock net, so that the routed tree stays
-   as built, and repair slew and capacitance against the extracted nets with
-   a 10% margin.
-#. Give each core_clk port register that the tree reaches more than 0.4 ns
-   before the mean register arrival a clkbuf_4 ahead of its clock pin, one
-   for the early registers of each leaf net. The buffer adds about 0.3 ns at
-   the slow corner, and scales with the tree at tt and ff.
-#. Legalize only the new, resized and moved cells, route their nets again,
-   repair antennas on them and route once more.
-#. Extract again and report what is left.
-
-Repair margins of 30% at placement and global route were tried instead and
-left global routing with 70 overflows in the exchange cache
-(``runs/eco_1.rst``).
+Global routing at density 0.60 is close to its limit in the exchange cache:
+release_1's placement routes with no overflow, and a placement that differs
+only by net names overflowed by 135. Any change that moves the placement must
+be judged at global route before it is taken.

@@ -131,3 +131,39 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router, 0 DRC
      - 532,650 um2 of cells
+   * - m30 (repair margins)
+     - ``eco_1.rst``
+     - global route (failed)
+     - --
+     - --
+     - --
+     - 70
+     - --
+     - 1,334 placement buffers against 681
+   * - g1 (gate copies at 0.038 pF)
+     - ``eco_1.rst``
+     - global route, on release_1's placement
+     - no setup miss after repair (global route estimate)
+     - --
+     - --
+     - 0
+     - --
+     - insertion 3.161 ns before routing (estimate)
+   * - eco1, eco2 (routed ECO)
+     - ``eco_1.rst``
+     - ECO on release_1's routed database (failed in detailed routing)
+     - --
+     - --
+     - --
+     - --
+     - stopped on DRT-1010
+     - 1,982 slew pins found, 117 buffers and 602 resizes made
+   * - release_2
+     - ``release_2.rst``
+     - ``make signoff`` from a clean clone, global route (failed)
+     - --
+     - --
+     - --
+     - 135
+     - --
+     - --
