@@ -1062,8 +1062,8 @@ nine core_clk port registers more than 0.5 ns early. Three repairs were tried
 * Design repair after antenna repair at global route stopped on an
   inconsistent parasitics state (EST-0104).
 * Repair margins of 30% at placement, after the tree and at global route
-  left global routing with 70 overflows in the exchange cache. That run also
-  carried a change of net names that moved the placement, and the changed
+  left global routing with 70 overflows in the exchange cache. Its placement
+  also differed from release_1's for a reason of its own (below), and that
   placement alone overflowed in the same place, so the margins' own share is
   not known.
 * An ECO on the detailed-routed database repaired slew and capacitance
@@ -1074,5 +1074,8 @@ nine core_clk port registers more than 0.5 ns early. Three repairs were tried
 
 Global routing at density 0.60 is close to its limit in the exchange cache:
 release_1's placement routes with no overflow, and a placement that differs
-only by net names overflowed by 135. Any change that moves the placement must
-be judged at global route before it is taken.
+only in the order in which the scan stitching removed eight tie cells
+overflowed by 135. That order followed memory addresses and changed from run
+to run; the tie cells are now removed in name order, so that placement
+repeats. Any change that moves the placement must be judged at global route
+before it is taken.

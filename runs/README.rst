@@ -167,3 +167,12 @@ Dashes are stages the run did not reach.
      - 135
      - --
      - --
+   * - c60, c55 (placement that repeats)
+     - ``place_6.rst``
+     - global route
+     - --
+     - --
+     - --
+     - 0 at 0.60 and at 0.55
+     - --
+     - insertion 3.208 ns (0.60), 3.334 ns (0.55) before routing

@@ -61,10 +61,11 @@ and the global route then failed::
   [ERROR GRT-0116] Global routing finished with congestion.
 
 The overflow lies in the exchange cache (x = 966 to 993 um, y = 869 to
-959 um), where density 0.65 had overflowed too (runs/cts_2.rst). Run m30 also
-named the scan enable and reset tree nets at their source, which alone moved
-global placement: release_2, a clean build of b852092 with that change and no
-margins, overflowed by 135 in the same area (x = 869 to 1,055 um, y = 814 to
+959 um), where density 0.65 had overflowed too (runs/cts_2.rst). Run m30's
+skip-io placement also came out different from release_1's, because the
+scan stitching removed tie cells in an order that changes from run to run
+(runs/release_2.rst): release_2, a clean build of b852092 without margins,
+overflowed by 135 in the same area (x = 869 to 1,055 um, y = 814 to
 1,028 um), where release_1's placement routes with none. The margins' own
 share of m30's overflow is therefore not known, and the margins are not in the
 flow.

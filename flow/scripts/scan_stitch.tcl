@@ -161,7 +161,14 @@ dict for {clock members} $flops {
 }
 
 # Remove tie cells left without a load
-foreach net [lsort -unique $tie_nets] {
+# Nets are taken in name order. Their handles sort by memory address, which
+# changes from run to run, and the order of removal moves global placement.
+set tie_by_name [dict create]
+foreach net $tie_nets {
+    dict set tie_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $tie_by_name]] {
+    set net [dict get $tie_by_name $name]
     if {[llength [$net getBTerms]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
