@@ -94,8 +94,8 @@ handled in the script but the last:
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2788.98, 1162.46) end=(2852.46, 1163.14), layer met3 on net ser_data[3]
 
-  A check of every net's wire before and after the edits found none changed
-  (``0 other nets with edited wires``), and no wire of release_1's routed
+  A trial version of the script that compared every net's wire before and
+  after the edits found none changed (``0 other nets with edited wires``), and no wire of release_1's routed
   database has a diagonal segment (41,001 nets read), so the router reports
   segments that the database does not hold. It stopped again with 48 such
   lines, 20% into its first pass. The stage cannot finish the route stage
