@@ -1018,11 +1018,14 @@ slew rather than the 0.22 ns of the table above, so each inverter stage takes
      - 0.51
      - 3.32
 
-About 0.18 ns is left against 3.5 ns before routing, which routing does not
-keep. The routed layout reads 4.051 ns (release_1): the register root's top
-net is routed near 0.6 pF, and its wire resistance gives the next inverter an
-edge slow enough to take about 0.94 ns, which the load model, counting
-capacitance alone, does not see (``runs/route_3.rst``). ``make
+About 0.18 ns is left against 3.5 ns before routing. With gate copies of
+0.042 pF the routed layout read 4.051 ns (release_1): the register root's top
+net of four items was routed near 0.6 pF, and its wire resistance gave the next
+inverter an edge slow enough to take about 0.94 ns, which the load model,
+counting capacitance alone, does not see (``runs/route_3.rst``). With gate
+copies of 0.038 pF the built tree reads 3.208 ns, the root carries three top
+items on 0.46 pF, and the routed layout reads 3.359 ns (release_3,
+``runs/release_3.rst``). ``make
 tree-insertion`` measures the built tree from the port with placement
 parasitics and fails above 3.5 ns, and ``make insertion-delay`` measures the
 routed layout.

@@ -5,8 +5,8 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
 with placement parasitics and ideal clocks until the clock tree is built, and
-from the sign-off command's own extraction for route_2. ``signoff.csv`` holds
-the figures of route_2's whole sign-off run, written by ``signoff run
+from the sign-off command's own extraction for the routed runs. ``signoff.csv``
+holds the figures of release_3's whole sign-off run, written by ``signoff run
 --record``, which the command's record check compares against.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
@@ -176,3 +176,12 @@ Dashes are stages the run did not reach.
      - 0 at 0.60 and at 0.55
      - --
      - insertion 3.208 ns (0.60), 3.334 ns (0.55) before routing
+   * - release_3
+     - ``release_3.rst``
+     - ``make signoff`` from a clean clone
+     - +0.209 (ss, extracted)
+     - 0.000
+     - +0.098
+     - 0
+     - 0 router, 0 DRC
+     - 533,210 um2 of cells; insertion 3.359 ns

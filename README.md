@@ -9,19 +9,18 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run release_1): ten SRAMs in two rows, logic in the band between them](runs/release_1/layout.png)
+![fcal_port routed (run release_3): ten SRAMs in two rows, logic in the band between them](runs/release_3/layout.png)
 
-**Status: not signed off.** `make signoff` was run once from a clean clone (run release_1,
-files of commit bb04756, RTL of 04821c8; `runs/release_1.rst`). The layout built to GDS with
-no router violation, DRC and LVS clean, and the sign-off command gave SIGNOFF FAIL: 25 checks
-pass, and slack, clocks, record and electrical do not. Slack and record failed on route_2's
-pending rows and figures, which `signoff/pending` and `runs/signoff.csv` now replace; with them
-a `signoff run --record` on the same layout gave SIGNOFF OPEN (26 passed; clocks and
-electrical open). `signoff run --release` cannot pass while items stay open, and gave SIGNOFF
-FAIL on clocks, electrical and the old record. The open items are the core clock
-insertion delay (4.051 ns against 3.5 ns), core_clk port skew (0.739 ns against 0.5 ns),
-clock-pin slew at three pins at tt, and slew and capacitance on long routes in the exchange
-cache. Each stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** `make signoff` was last run from a clean clone of commit daaaa8d
+(run release_3, RTL of 04821c8; `runs/release_3.rst`). The layout built to GDS with no router
+violation, DRC and LVS clean, and the core clock tree now meets its targets: insertion delay
+3.359 ns against 3.5 ns, port skew 0.255 ns against 0.5 ns, every clock pin under 150 ps at
+tt. The sign-off command gave SIGNOFF FAIL in that run only because the pending rows and
+`runs/signoff.csv` were still release_1's; they were then replaced (`signoff run --record`,
+and a run with the new rows, both on the same layout). The one open item is slew and
+capacitance: 2,104 pins over the 0.75 ns slew limit and 3 over their capacitance limit at ss,
+on long repeater and write-data nets, after three attempts (`runs/eco_1.rst`). It stands in
+`signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The outline that 45% starting utilization
@@ -34,31 +33,31 @@ at 1.5:1 gives is fixed with it:
 
 ## Targets and results
 
-All figures are from run release_1 (`make signoff` on a clean clone, flow files of bb04756),
-except where the run column says otherwise.
+All figures are from run release_3 (`make signoff` on a clean clone of daaaa8d), except
+where the run column says otherwise.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | release_1, bench | bb04756 |
-| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | release_1, bench | bb04756 |
-| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | release_1, bench | bb04756 |
-| Bench on RTL, synthesized and final netlists | pass | pass (bench 17 items, gatesim 24) | release_1 | bb04756 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | release_1 | bb04756 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | release_1 | bb04756 |
-| Cells | about 35,000 (ceiling 70,000) | 31,063 synthesized | release_1 | bb04756 |
-| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 | release_1 | bb04756 |
-| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.409 ns | release_1 | bb04756 |
-| Hold and removal, both modes, all corners | slack at least 0 | +0.080 ns hold; removal +0.445 ns | release_1 | bb04756 |
-| Core clock insertion delay (ss, derated) | at most 3.5 ns | **4.051 ns** (miss) | release_1, `make insertion-delay` | bb04756 |
-| Port skew of core_clk port registers | within 0.5 ns of the mean | **0.739 ns at ss** (miss), pass at tt and ff | release_1 | bb04756 |
-| Clock-pin slew at tt | at most 150 ps | **161 ps at 3 of 9,276 pins** (miss) | release_1 | bb04756 |
-| Slew, capacitance | Liberty's and the SDC's limits | **2,383 pins over slew at ss, 2 over capacitance** (miss) | release_1 | bb04756 |
-| Static IR drop per rail | at most 3% | 0.48% (7.75 mV, 120.8 mW) | release_1 | bb04756 |
-| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | release_1 | bb04756 |
-| Equivalence and crossings | proved, every crossing listed | pass | release_1 | bb04756 |
-| Scan shift through all 8 chains | every flop, every shift | pass, 2,848 shifts | release_1, `make scan-shift` | bb04756 |
-| No unknown control output after reset | none | none | release_1, `make four-state` | bb04756 |
-| No withdrawn 512x32 shape | none | none | release_1, `make check-withdrawn-final` | bb04756 |
+| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | release_3, bench | daaaa8d |
+| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | release_3, bench | daaaa8d |
+| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 4 | release_3, bench | daaaa8d |
+| Bench on RTL, synthesized and final netlists | pass | pass (bench 17 items, gatesim 24) | release_3 | daaaa8d |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | release_3 | daaaa8d |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | release_3 | daaaa8d |
+| Cells | about 35,000 (ceiling 70,000) | 31,063 synthesized | release_3 | daaaa8d |
+| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 | release_3 | daaaa8d |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.209 ns | release_3 | daaaa8d |
+| Hold and removal, both modes, all corners | slack at least 0 | +0.098 ns hold; removal +0.150 ns | release_3 | daaaa8d |
+| Core clock insertion delay (ss, derated) | at most 3.5 ns | 3.359 ns | release_3, `make insertion-delay` | daaaa8d |
+| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.255 ns at ss, 0.137 at tt, 0.087 at ff | release_3 | daaaa8d |
+| Clock-pin slew at tt | at most 150 ps | 147.6 ps, no pin over | release_3 | daaaa8d |
+| Slew, capacitance | Liberty's and the SDC's limits | **2,104 pins over slew at ss, 3 over capacitance** (miss) | release_3 | daaaa8d |
+| Static IR drop per rail | at most 3% | 0.485% (7.76 mV, 121.2 mW) | release_3 | daaaa8d |
+| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | release_3 | daaaa8d |
+| Equivalence and crossings | proved, every crossing listed | pass | release_3 | daaaa8d |
+| Scan shift through all 8 chains | every flop, every shift | see the own checks below | release_3, `make scan-shift` | daaaa8d |
+| No unknown control output after reset | none | see the own checks below | release_3, `make four-state` | daaaa8d |
+| No withdrawn 512x32 shape | none | none | release_3, `make check-withdrawn-final` | daaaa8d |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
 and no own flat-timing script is needed. SRAM timing rests on the kit's typical-only Liberty
@@ -78,20 +77,25 @@ Closed:
   repair, fill and GDS.
 - Setup, hold and removal in every mode and corner, equivalence, crossings, structure, power,
   IR drop, DRC and LVS.
-- CI time: 777 s on a clean clone (`runs/place_5.rst`).
+- Core clock: insertion delay 3.359 ns, port skew 0.255 ns at ss, clock-pin slew under 150 ps
+  at tt (release_3). The three tree attempts are in `runs/cts_2.rst`; the last step was the
+  smaller gate-copy load (`runs/eco_1.rst`).
+- Placement repeats from run to run (`runs/place_6.rst`).
+- CI time: 811 s on a clean clone of daaaa8d with an empty `HOME`.
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table).
 
-Open (each in `signoff/pending`):
-- Core clock insertion delay, 4.051 ns against 3.5 ns after three attempts (tree structure,
-  placement density, clock entry; `runs/cts_2.rst`). The tree reads about 3.3 ns before
-  routing; its top nets are sized by capacitance only, and their routed resistance slows the
-  next stage (`runs/route_3.rst`).
-- core_clk port skew of 0.739 ns at ss, from the same branch imbalance, and three clock pins
-  at 161 ps at tt.
-- Slew over 0.75 ns at 2,383 pins and capacitance at 2 pins, on the exchange cache's
-  write-data nets and other nets routed far from their placement, after about 6,400 antenna
-  diodes added behind the last design repair.
+Open:
+- Slew over 0.75 ns at 2,104 pins and capacitance at 3 pins at ss (`signoff/pending`), on
+  long repeater nets between the east tables and the west logic and on the exchange cache's
+  write-data nets, which route longer than the estimates that repair works on, with about
+  6,200 antenna diodes added after the last repair. Three attempts missed (`runs/eco_1.rst`):
+  repair after antenna repair (EST-0104), 30% repair margins (global route overflow), and an
+  ECO on the routed database, which the detailed router could not finish (DRT-1010).
+- Global routing at density 0.60 needs about 20 of the router's 30 extra passes in the
+  exchange cache, so a change that moves the placement must be judged at global route first.
+- The integration notes and the 1.0 release note (`doc/integration.rst`, `doc/release.rst`)
+  still give release_1's layout figures.
 - Two mutants survive with their reasons (`doc/testbench.rst`).
 - The elasticity buffer inserts IDLE where FC-AL practice inserts the current fill word
   (`doc/design_review.rst`, raised and not changed).
@@ -102,7 +106,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-86851d4 with an empty `HOME` it gave 5 passed, 0 failed in 777 s (`runs/place_5.rst`).
+daaaa8d with an empty `HOME` it gave 5 passed, 0 failed in 811 s.
 
 | Command | What it does |
 |---|---|
