@@ -7,10 +7,12 @@ instances of it, one for each port of the host bus adapter. The die is
 2,853.0 um by 1,902.0 um, with a core of 2,792.2 um by 1,857.76 um, and holds
 ten 256x32 SRAM macros. The behaviour at the ports is described in *fcal_port interface*, and the design in *fcal_port plan*.
 
-The layout figures below come from release_1, the run of ``make signoff`` on
-a clean clone (``runs/release_1.rst``). The block is not signed off. The misses
-that concern you are the core_clk insertion delay and the core_clk port skew,
-and both are listed in ``signoff/pending``.
+The clock figures below come from release_3, the latest run of ``make
+signoff`` on a clean clone (``runs/release_3.rst``), and the other layout
+figures from release_1 (``runs/release_1.rst``), whose floorplan, power grid
+and scan chains release_3 keeps. The block is not signed off. The open item,
+slew and capacitance on long nets inside the block, is listed in
+``signoff/pending`` and changes nothing at the ports.
 
 
 Clocks
@@ -51,7 +53,7 @@ fcal_port instance against it. Because the port budgets count from the mean
 arrival at the port registers, balance the host's interface registers against
 that mean rather than against the latest sink.
 
-.. list-table:: Clock insertion delay of run release_1 (ns)
+.. list-table:: Clock insertion delay of run release_3 (ns)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -60,31 +62,31 @@ that mean rather than against the latest sink.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``, all 8,583 sinks
-     - 2.647 to 4.051
-     - 1.755 to 2.652
-     - 1.347 to 2.036
+     - 2.326 to 3.359
+     - 1.429 to 2.048
+     - 1.054 to 1.499
    * - ``core_clk``, mean of the port registers
-     - 3.834
-     - not measured
-     - not measured
+     - 3.106
+     - 1.783
+     - 1.207
    * - ``pcs_clk``, all 648 sinks
-     - 1.927 to 2.061
-     - 1.128 to 1.199
-     - 0.800 to 0.857
+     - 1.896 to 2.063
+     - 1.119 to 1.201
+     - 0.793 to 0.853
    * - ``reg_clk``, all 85 sinks
-     - 1.210 to 1.249
-     - 0.718 to 0.747
-     - 0.516 to 0.538
+     - 1.196 to 1.263
+     - 0.719 to 0.765
+     - 0.517 to 0.553
 
 The figures were read by ``make insertion-delay`` and ``make
 insertion-corners`` on the routed database with the flow's parasitics
-(``6_final.spef``) and the 5% late derate, and the port register mean by the
+(``6_final.spef``) and the 5% late derate, and the port register means by the
 sign-off run's port skew check, which reads its own extraction. The earliest
 ``core_clk`` sinks are macro clock pins, and the latest are gated registers of
-the loop initialization buffer. The target is 3.5 ns at ss, which release_1
-misses by 0.55 ns. The port registers of ``core_clk`` spread up to 0.739 ns
-from their mean at ss, against the 0.5 ns that sign-off allows, and pass at tt
-and ff. That spread comes out of the port budgets below.
+the exchange cache. The target is 3.5 ns at ss, which release_3 meets with
+0.14 ns to spare. The port registers of ``core_clk`` lie within 0.255 ns of
+their mean at ss, 0.137 ns at tt and 0.087 ns at ff, against the 0.5 ns that
+sign-off allows.
 
 
 Port timing
@@ -507,7 +509,7 @@ and fast views:
   capture included, and any arc of the Liberty models that passes through
   one,
 * the arrival at the 20 macro clock pins, among them the earliest ``core_clk``
-  sink of release_1 (2.647 ns at ss),
+  sink of release_3 (2.326 ns at ss),
 * the capacitance limit of the macro read-data pins (27.56 fF), and the
   0.75 ns slew that the block holds on the macro address and mask pins in
   place of the view's 0.04 ns limit, which no cell meets at the slow corner.

@@ -119,10 +119,16 @@ at the slow corner, and its repair::
 
 Sign-off's own extraction of the same layout gave 2,383 pins over at ss and
 0.739 ns, so the stage's figures are close to the ones that it had to mend. No routed result exists, so
-the ECO's effect on the final layout was not measured. The next attempt
-would run the same repair inside the detailed-route step, after its own
-routing, where the router keeps its wires in memory and needs not read them
-back from the database.
+the ECO's effect on the final layout was not measured. A fourth trial ran the same repair inside the detailed-route step (run
+pdr, on release_3's global route, 4 threads, with the script kept as
+``runs/eco_1/eco_detail_route.tcl``), after the router's own passes,
+where the router keeps its wires in memory and needs not read them back from
+the database. It found 1,860 pins over slew and the port registers within
+0.252 ns of their mean, made 721 cells new, resized or moved, and its router
+got past the point where DRT-1010 had stopped the other trials, with no such
+line: its first pass left 33,121 violations, as a full pass does. It was
+still converging when this record was written, so its result is not known
+and it is not counted among the attempts.
 
 Clock gate copies
 -----------------

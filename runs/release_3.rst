@@ -89,6 +89,29 @@ corners, parasitics, sdc, constrained,    pass
 exceptions, goals
 ========================================  =====================================================
 
+The project's own checks of ``scripts/signoff.sh``:
+
+==================  =========  ==============================================
+Step                Result     Figure
+==================  =========  ==============================================
+floorplan           pass       9,276 of 9,276 scan flops on the eight chains,
+                               starting utilization 45.1%, 256 read data
+                               registers within 28.6 um of their pins
+withdrawn           pass       no 512x32 shape in the final netlist
+tree                pass       3.208 ns before routing (placement parasitics)
+insertion           pass       3.359 ns at ss against 3.5 ns
+corners             pass       2.048 ns at tt, 1.499 ns at ff
+scan                pass       8 chains, 2,848 shifts, every flop and every
+                               scan_out compared
+four_state          pass       no control output X or Z after reset
+views               pass       pin table of 518 ports (421 west, 20 south, 77
+                               east); the LEF and Liberty without
+                               ``ser_valid`` failed, as they must
+==================  =========  ==============================================
+
+``scripts/signoff.sh`` ended ``signoff: 9 passed, 1 failed`` (command, on the
+stale rows) after 8,395 s.
+
 Before and after
 ----------------
 
@@ -112,6 +135,4 @@ Not checked
 -----------
 
 SRAM timing rests on the typical view with a 10% derate, and SRAM power on
-the specification's 6 mW a macro, so those figures are estimates. The own
-checks that ``make signoff`` runs after the command are listed in the README
-as they ended.
+the specification's 6 mW a macro, so those figures are estimates.

@@ -94,8 +94,9 @@ Open:
   ECO on the routed database, which the detailed router could not finish (DRT-1010).
 - Global routing at density 0.60 needs about 20 of the router's 30 extra passes in the
   exchange cache, so a change that moves the placement must be judged at global route first.
-- The integration notes and the 1.0 release note (`doc/integration.rst`, `doc/release.rst`)
-  still give release_1's layout figures.
+- The 1.0 release note (`doc/release.rst`) gives release_1's figures, and the integration
+  notes (`doc/integration.rst`) give release_3's clock figures and release_1's other layout
+  figures (IR drop, scan chains, views).
 - Two mutants survive with their reasons (`doc/testbench.rst`).
 - The elasticity buffer inserts IDLE where FC-AL practice inserts the current fill word
   (`doc/design_review.rst`, raised and not changed).
