@@ -147,7 +147,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# Route the nets of new, resized and moved cells and the edited wires again
+# Count the nets of new, resized and moved cells and the edited wires
 set changed 0
 set nets [dict create]
 foreach inst [$eco_block getInsts] {
