@@ -63,7 +63,11 @@ release_1's figures. ``signoff run --record`` on the same layout wrote
 
   SIGNOFF FAIL fcal_port (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``signoff/pending`` now holds only the slew and capacitance rows.
+``signoff/pending`` now holds only the slew and capacitance rows. With them
+and the new csv copied into the same clone, ``signoff run`` on the same layout
+gave::
+
+  SIGNOFF OPEN fcal_port (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
 ========================================  =====================================================
 Check                                     Result

@@ -16,8 +16,9 @@ table and the login context).
 violation, DRC and LVS clean, and the core clock tree now meets its targets: insertion delay
 3.359 ns against 3.5 ns, port skew 0.255 ns against 0.5 ns, every clock pin under 150 ps at
 tt. The sign-off command gave SIGNOFF FAIL in that run only because the pending rows and
-`runs/signoff.csv` were still release_1's; they were then replaced (`signoff run --record`,
-and a run with the new rows, both on the same layout). The one open item is slew and
+`runs/signoff.csv` were still release_1's. With them replaced (`signoff run --record`), a
+run on the same layout gave SIGNOFF OPEN: 28 checks pass and electrical is open. The one open
+item is slew and
 capacitance: 2,104 pins over the 0.75 ns slew limit and 3 over their capacitance limit at ss,
 on long repeater and write-data nets, after three attempts (`runs/eco_1.rst`). It stands in
 `signoff/pending`.
@@ -81,7 +82,7 @@ Closed:
   at tt (release_3). The three tree attempts are in `runs/cts_2.rst`; the last step was the
   smaller gate-copy load (`runs/eco_1.rst`).
 - Placement repeats from run to run (`runs/place_6.rst`).
-- CI time: 811 s on a clean clone of daaaa8d with an empty `HOME`.
+- CI time: 694 s on a clean clone of 79f106c with an empty `HOME` (811 s at daaaa8d).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table).
 
@@ -107,7 +108,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-daaaa8d with an empty `HOME` it gave 5 passed, 0 failed in 811 s.
+79f106c with an empty `HOME` it gave 5 passed, 0 failed in 694 s.
 
 | Command | What it does |
 |---|---|
