@@ -61,11 +61,11 @@ proc eco_report {when} {
 eco_extract
 eco_report "routed"
 
-# Note each cell's master and place, and each net's wire, to find what the
+# Note each cell's master and place, and each net's wire, to count what the
 # ECO changes
-# Repair edits the wires of the nets it buffers or resizes on, and can leave
-# a diagonal segment that the detailed router rejects (DRT-1010), also on a
-# cell that it sized back. Every net whose wire changed is routed again.
+# The router keeps its own wires in this session and routes the changes
+# itself. The count of edited wires tests whether repair left wires that the
+# router could reject (DRT-1010).
 proc eco_cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
@@ -96,11 +96,11 @@ foreach net [$eco_block getNets] {
 global_route -start_incremental
 
 # Repair slew and capacitance on the extracted nets
-# This stage does not read the platform's list of cells to avoid, whose probe
-# cells have their output on met5. Nets that repair splits or adds have no
+# The platform's cells to avoid are set again, since repair otherwise used a
+# probe cell, whose output lies on met5. Nets that repair splits or adds have no
 # parasitics in this session and count with the Liberty's wire load only, so
 # the margin of 10% covers their routing. Repair may resize registers and
-# clock gate copies, whose clock nets are then routed again with the rest.
+# clock gate copies, whose clock nets the router then routes again.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
