@@ -15,7 +15,7 @@ SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib
 
 .PHONY: synth floorplan place cts global-route route finish insertion-delay tree-insertion insertion-corners scan-shift four-state \
-    check-withdrawn-final signoff early check-floorplan check-withdrawn place-timing place-image \
+    check-withdrawn-final signoff eco early check-floorplan check-withdrawn place-timing place-image \
     all function place-global early-global check-floorplan-global ci
 
 # SRAM views
@@ -46,8 +46,26 @@ global-route: cts
 route: global-route
 	$(LAYOUT_ORFS) route
 
-finish: route
-	$(LAYOUT_ORFS) finish
+# Routed-database ECO, then the final steps in flow variant eco
+# The ECO reads variant base's routed database and writes this variant's
+# 5_route.odb, and ORFS's final steps make 6_final from it.
+ECO_RESULTS = build/flow/results/sky130hd/fcal_port/eco
+ECO_ORFS = $(LAYOUT_ORFS) FLOW_VARIANT=eco
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/scripts/eco.tcl flow/scripts/padding.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+finish: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Clock insertion delay at the slow corner, from the routed layout
 # A limit far under the built tree must fail before the real limit is judged.
@@ -56,7 +74,7 @@ finish: route
 INSERTION_LIMITS = core_clk 3.5
 insertion_delay = DELAY_ODB=$(1) DELAY_SPEF=$(2) DELAY_LIBERTY="$(3)" DELAY_REPORT=$(4) DELAY_LIMITS="$(5)" \
     openroad -no_init -no_splash -exit -threads 4 scripts/insertion_delay.tcl
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 
 insertion-delay: finish
 	@if $(call insertion_delay,$(FINAL_ODB),$(FINAL_SPEF),$(SLOW_LIBS),build/flow/insertion_delay_tight.txt,$$(cat tests/cases/insertion_tight.limits)) \
@@ -80,8 +98,8 @@ insertion-corners: finish
 
 # Gate-level simulations of the final netlist
 # Each bad case must fail before the real run is judged.
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
 scan-shift: finish
 	mkdir -p build/sims

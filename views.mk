@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 
 VIEWS_DIR ?= build/views
-VIEWS_RESULTS ?= build/flow/results/sky130hd/fcal_port/base
+VIEWS_RESULTS ?= build/flow/results/sky130hd/fcal_port/eco
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_MACRO = build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8

@@ -2,13 +2,16 @@ include = "signoff/fcal_port.limits.toml"
 design = "design.json"
 
 # Flow stage under judgement
-# A trial on an earlier database takes -D stage=4_cts.
+# The final layout comes from the routed-database ECO in flow variant eco. A
+# trial on an earlier database takes -D results=build/flow/results/sky130hd/
+# fcal_port/base -D stage=4_cts.
 [vars]
 stage = "6_final"
-results = "build/flow/results/sky130hd/fcal_port/base"
+results = "build/flow/results/sky130hd/fcal_port/eco"
+synthesis = "build/flow/results/sky130hd/fcal_port/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/$stage.gds"
 
