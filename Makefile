@@ -55,10 +55,23 @@ ECO_ORFS = $(LAYOUT_ORFS) FLOW_VARIANT=eco
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/scripts/eco.tcl flow/scripts/padding.tcl
+# Each routing attempt that stops on a pin without an access point adds the
+# pin to 5_4_eco_reroute.txt, and the next attempt routes its net again.
+ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+    flow/scripts/eco_common.tcl flow/scripts/padding.tcl
+ECO_REROUTE = $(ECO_RESULTS)/5_4_eco_reroute.txt
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS)
+	rm -f $@ $(ECO_REROUTE)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for attempt in 1 2 3 4; do \
+	    pins=$$(cat $(ECO_REROUTE) 2>/dev/null | wc -l); \
+	    $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
+	    [ "$$(cat $(ECO_REROUTE) 2>/dev/null | wc -l)" -gt "$$pins" ] || exit 1; \
+	done
 	test -f $@
 
 finish: eco

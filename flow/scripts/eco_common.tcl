@@ -1,0 +1,42 @@
+# Extraction and reports of the routed-database ECO
+
+# The tech LEF gives no cut resistance, so the vias take the values fitted in
+# set_rc.tcl. Each corner gets the kit's rules of its own metal corner.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set extraction_corners {slow max fast min}
+dict for {layer ohms} {mcon 9.50 via 4.88 via2 3.58 via3 3.49} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Extract and write one SPEF per corner
+# Extraction orders the wires of every net again, in a form that the detailed
+# router then reads wrongly (DRT-1010, and shorts on most nets), so it never
+# runs in a session that routes afterwards.
+proc extract_corners {name} {
+    foreach {corner rc} $::extraction_corners {
+        define_process_corner -ext_model_index 0 $rc
+        extract_parasitics -ext_model_file $::extraction_rules.$rc.calibre
+        write_spef $::env(RESULTS_DIR)/${name}_$rc.spef
+    }
+}
+
+proc read_corners {name} {
+    foreach {corner rc} $::extraction_corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$rc.spef
+    }
+}
+
+# Read the constraints again on the extracted layout
+# Port budgets count from the mean clock arrival, which the SDC measures when
+# it is read, so it is read after the parasitics, as sign-off reads it.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    source $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc report_eco {when} {
+    puts [format "eco: %s, %d pins over slew, %d over capacitance, setup %.3f ns, hold %.3f ns" \
+        $when [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
