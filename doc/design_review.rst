@@ -10,7 +10,9 @@ and the read data capture placement, given only the requirements, the plan and
 the scripts that build them, and E1 to E7 from a review of the ECO on the
 routed database in the same way. That ECO was taken out of the flow because
 the detailed router could not finish after it (runs/eco_1.rst), so E1 to E7
-describe its script as of commit b852092. M1 to M6 come from the protocol models
+describe its script as of commit b852092. The ECO stage now in the flow
+(runs/eco_2.rst) repairs the same way and carries E1 and E2 unchanged. It
+has had no review of its own, and no routed layout of it has been judged. M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
 must fail. Four switches of ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``,

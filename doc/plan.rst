@@ -1092,9 +1092,17 @@ where global routing needs about 20 of its 30 extra passes, and not on wires
 between the east macros and the west logic. The scan enable and reset trees
 are built again from the placed loads after global placement, with at most
 32 loads and 0.20 pF a buf_8, which gives a 0.5 ns slew at the slow corner.
-An ECO on the detailed-routed database was tried and left out of the flow,
-because the detailed router stopped on wires that the ECO had not touched
-(DRT-1010, ``runs/eco_1.rst``).
+What the estimates still miss is repaired on the routed layout. After
+detailed routing, ``make finish`` runs an ECO on the routed database in flow
+variant eco (``runs/eco_2.rst``). It extracts both corners with the kit's
+rules, as sign-off does, reads the SDC again on that extraction so that the
+port budgets count from the routed clock arrivals, and repairs slew and
+capacitance with a 10% margin, then setup, then hold with a 0.05 ns margin.
+Only new and resized cells are legalized, and only the nets that they touch
+are routed again. The extraction runs in a session of its own, because the
+detailed router misreads the routed wires after an extraction in its own
+session (DRT-1010). The final views and every sign-off figure come from that
+variant.
 
 The placement repeats exactly: the scan stitching removes its tie cells in
 name order (``runs/place_6.rst``). Any change that moves the placement must

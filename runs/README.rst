@@ -257,3 +257,21 @@ Dashes are stages the run did not reach.
      - 71
      - --
      - 194 port buffers moved
+   * - t1 to t6 (ECO on release_4's routed database)
+     - ``eco_2.rst``
+     - ECO routing (t1 to t5 stopped: DRT-1010, DRT-0218, violations, DRT-1231; t6 stopped after 11 passes with 382 violations, to free the cores)
+     - -0.135 before, +0.018 after repair (ECO's own extraction, before routing)
+     - --
+     - +0.094
+     - --
+     - --
+     - 186 cells new, resized or moved; 677 nets routed again
+   * - release_5
+     - ``eco_2.rst``
+     - ``make signoff`` from a clean clone, stopped in the ECO's detailed routing (18 passes, 362 violations left)
+     - -0.135 before the ECO (its own extraction)
+     - --
+     - +0.094
+     - 0
+     - --
+     - same base layout as release_4

@@ -11,18 +11,20 @@ table and the login context).
 
 ![fcal_port routed (run release_4): ten SRAMs in two rows, logic in the band between them](runs/release_4/layout.png)
 
-**Status: not signed off.** `make signoff` was last run from a clean clone of commit a77deae
-(run release_4, RTL of 04821c8, flow of 33d219b; `runs/release_4.rst`). The layout built to
-GDS with no router violation, DRC and LVS clean. The flow's estimates now read wire values
-fitted to sign-off's slow-corner extraction, and design repair follows antenna repair
-(`runs/rc_1.rst`): pins over the 0.75 ns slew limit at ss fell from 2,104 (release_3) to 115,
-and capacitance from 3 pins to none. Two items are open and stand in `signoff/pending`: those
-115 slew pins, the worst on the `ser_` outputs (1.856 ns), and a new setup miss of -0.137 ns
-at ss on four paths from the input `rxp_req_offset[5]` (release_3: +0.209 ns). The sign-off
-command gave SIGNOFF FAIL in the run, on those two and on the record check, which compared
-release_3's figures. `signoff run --record` on the same layout, with the pending rows
-renewed, wrote `runs/signoff.csv` and gave SIGNOFF OPEN: 26 checks pass, and slack and
-electrical are open.
+**Status: not signed off.** The last complete `make signoff` ran on a clean clone of commit
+a77deae (run release_4, RTL of 04821c8, flow of 33d219b; `runs/release_4.rst`), and every
+figure below is from it. The layout built to GDS with no router violation, DRC and LVS clean.
+Two items are open and stand in `signoff/pending`: 115 pins over the 0.75 ns slew limit at
+ss, the worst on the `ser_` outputs (1.856 ns), and a setup miss of -0.137 ns at ss on four
+paths from the input `rxp_req_offset[5]`. `signoff run --record` on that layout gave SIGNOFF
+OPEN: 26 checks pass, and slack and electrical are open.
+
+Since then `make finish` runs a routed-database ECO (`flow/scripts/eco*.tcl`,
+`runs/eco_2.rst`). On release_4's layout its own extraction finds the same 115 slew pins and
+-0.135 ns of setup, and its repair leaves 42 pins by estimate and +0.018 ns. Its detailed
+routing of the 677 changed nets did not converge in run release_5 (a clean build of 5230e24,
+stopped in its 19th pass), so no figure of an ECO layout exists yet and `make signoff` at
+this commit has not been completed.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The outline that 45% starting utilization
@@ -86,7 +88,7 @@ Closed:
   with the parasitics state that EST-0104 had stopped (`runs/rc_1.rst`).
 - Placement repeats from run to run (`runs/place_6.rst`), and release_4 reproduced the
   trial run rc2 to the pin.
-- CI time: 913 s on a clean clone of b2f1dc8 with an empty `HOME` (5 passed, 0 failed; 809 s at a77deae).
+- CI time: 983 s on a clean clone of 5230e24 with an empty `HOME` (5 passed, 0 failed).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table).
 
@@ -103,7 +105,9 @@ Open:
   exchange cache, which leaves repair little room.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them; the measured placement is described in `doc/plan.rst`.
-- A routed-database ECO stage is not in the flow (`runs/eco_1.rst`).
+- The routed-database ECO stage is in `make finish`, but its detailed routing stalled near
+  150 violations in release_5, and no routed ECO layout has been judged (`runs/eco_2.rst`).
+  Until one is, `make signoff` at this commit is untested to its end.
 - `loop_init` loads ALPA_MAP from a LISA before its CRC is judged, so a bad LISA after a good
   one replaces the map; `+test=init +init_bad_lisa` fails on it (`doc/testbench.rst`). The RTL
   is frozen and the fix is not made.
@@ -120,14 +124,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-b2f1dc8 with an empty `HOME` it gave 5 passed, 0 failed in 913 s.
+5230e24 with an empty `HOME` it gave 5 passed, 0 failed in 983 s.
 
 | Command | What it does |
 |---|---|
 | `make` | function checks, synthesis, floorplan and placement, with the early sign-off run and the own checks |
 | `make function` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow`, on 4 threads |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock trees, routing, fill and GDS, on 8 threads |
+| `make cts`, `make global-route`, `make route` | clock trees and routing, on 8 threads, in flow variant base |
+| `make eco`, `make finish` | the routed-database ECO and the final steps and GDS, in flow variant eco |
 | `make insertion-delay`, `make insertion-corners`, `make scan-shift`, `make four-state`, `make check-withdrawn-final` | the own checks of the routed layout |
 | `make tree-insertion` | insertion delay of the built clock tree, before routing |
 | `make views` | the hand-off views in `build/views`, each read back |
