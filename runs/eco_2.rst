@@ -136,6 +136,20 @@ What the stage must still show
   resized cell moves and takes its nets with it. A repair that changes only
   the nets over the limit would route fewer nets in the exchange cache, where
   global routing is already short of room.
+* A repair without the margin (run m0, same database, stage up to the
+  edited database only) changes 25 cells and 87 nets instead of 186 and 677,
+  and leaves 48 pins over by its estimate instead of 42::
+
+    [INFO RSZ-0034] Found 49 slew violations.
+    [INFO RSZ-0039] Resized 23 instances.
+    [INFO RSZ-0038] Inserted 1 buffers in 49 nets.
+    eco: repaired, 48 pins over slew, 0 over capacitance, setup 0.029 ns, hold 0.094 ns
+
+  Of those 48, 20 are output ports (18 ``ser_`` and 2 ``scan_out``, worst
+  ``ser_data[13]`` at 1.86 ns), 14 antenna diodes and 14 other pins. Design
+  repair does not buffer the long routed wire from a port buffer to its pin,
+  so the ports need repeaters placed along their routes, or port buffers
+  placed near the pins (``runs/rc_1.rst``).
 * Where the last violations lie. The router writes its report only at the
   end, so it was not read.
 * The slew, capacitance and timing figures of the routed ECO layout, from the
