@@ -268,7 +268,7 @@ Dashes are stages the run did not reach.
      - 186 cells new, resized or moved; 677 nets routed again
    * - release_5
      - ``eco_2.rst``
-     - ``make signoff`` from a clean clone, stopped in the ECO's detailed routing (18 passes, 362 violations left)
+     - ``make signoff`` from a clean clone, stopped in the ECO's routing after antenna repair (first routing clean after 29 passes)
      - -0.135 before the ECO (its own extraction)
      - --
      - +0.094

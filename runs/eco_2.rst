@@ -116,22 +116,26 @@ netlist is the same file, and the stage's first report is the one above, line
 for line, with the same 186 cells and 677 nets. The first routing attempt
 stopped on the same DRT-1231 pin and the second went on.
 
-The ECO's detailed routing did not converge in the time left. Its passes
-left::
+The ECO's detailed routing needed 29 passes to reach no violation, where
+release_4's routing of the whole design needed 15. Its passes left::
 
   29,716  15,354  13,559  6,817  3,208  2,043  1,238  1,034  845  743
-     382     278     253    163    158    151    151    362
+     382     278     253    163    158    151    151    362   79   38
+      22      21      21     18     18     18      6      6    0
 
-Release_4's own routing of the whole design went from 36,807 to none in 15
-passes. The router was still working on its 19th pass when the run was
-stopped with the session, so release_5 has no routed ECO layout, no sign-off
-figure and no own-check result.
+Antenna checking then found 41 nets (50 pins) over the ratio, and the
+routing after antenna repair began again from 4,054 violations (then 1,715,
+1,448 and 835). The run was still in that routing when the session ended, so
+release_5 has no routed ECO layout, no sign-off figure and no own-check
+result.
 
 What the stage must still show
 ------------------------------
 
-* Routing convergence. The ECO changes 186 cells and routes 677 nets again,
-  and the passes stall near 150 violations. Repair with the 10% margin
+* Routing time. The ECO changes 186 cells and routes 677 nets again, and
+  its routing takes longer than the whole design's did: the passes stalled
+  near 150 violations for five passes, and antenna repair after it restarts
+  the router from several thousand. Repair with the 10% margin
   resizes 171 drivers for 229 pins, where 115 are over the limit, and each
   resized cell moves and takes its nets with it. A repair that changes only
   the nets over the limit would route fewer nets in the exchange cache, where

@@ -21,10 +21,10 @@ OPEN: 26 checks pass, and slack and electrical are open.
 
 Since then `make finish` runs a routed-database ECO (`flow/scripts/eco*.tcl`,
 `runs/eco_2.rst`). On release_4's layout its own extraction finds the same 115 slew pins and
--0.135 ns of setup, and its repair leaves 42 pins by estimate and +0.018 ns. Its detailed
-routing of the 677 changed nets did not converge in run release_5 (a clean build of 5230e24,
-stopped in its 19th pass), so no figure of an ECO layout exists yet and `make signoff` at
-this commit has not been completed.
+-0.135 ns of setup, and its repair leaves 42 pins by estimate and +0.018 ns. In run release_5
+(a clean build of 5230e24) its routing of the 677 changed nets needed 29 passes, and the run
+was still routing after antenna repair when the session ended, so no figure of an ECO layout
+exists yet and `make signoff` at this commit has not been completed.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The outline that 45% starting utilization
@@ -105,9 +105,11 @@ Open:
   exchange cache, which leaves repair little room.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them; the measured placement is described in `doc/plan.rst`.
-- The routed-database ECO stage is in `make finish`, but its detailed routing stalled near
-  150 violations in release_5, and no routed ECO layout has been judged (`runs/eco_2.rst`).
-  Until one is, `make signoff` at this commit is untested to its end.
+- The routed-database ECO stage is in `make finish`, but no routed ECO layout has been judged
+  (`runs/eco_2.rst`): its routing took 29 passes in release_5 and the run ended in the routing
+  after antenna repair. Until one is, `make signoff` at this commit is untested to its end.
+  Output ports (18 `ser_`, 2 `scan_out`) and antenna diodes make up most of the pins that the
+  ECO's repair leaves by estimate, since design repair does not buffer their routed wires.
 - `loop_init` loads ALPA_MAP from a LISA before its CRC is judged, so a bad LISA after a good
   one replaces the map; `+test=init +init_bad_lisa` fails on it (`doc/testbench.rst`). The RTL
   is frozen and the fix is not made.
