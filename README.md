@@ -88,7 +88,7 @@ Closed:
   with the parasitics state that EST-0104 had stopped (`runs/rc_1.rst`).
 - Placement repeats from run to run (`runs/place_6.rst`), and release_4 reproduced the
   trial run rc2 to the pin.
-- CI time: 983 s on a clean clone of 5230e24 with an empty `HOME` (5 passed, 0 failed).
+- CI time: 827 s on a clean clone of 4706e54 with an empty `HOME` (5 passed, 0 failed; 983 s at 5230e24).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table).
 
@@ -126,7 +126,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-5230e24 with an empty `HOME` it gave 5 passed, 0 failed in 983 s.
+4706e54 with an empty `HOME` it gave 5 passed, 0 failed in 827 s.
 
 | Command | What it does |
 |---|---|
