@@ -124,10 +124,11 @@ release_4's routing of the whole design needed 15. Its passes left::
       22      21      21     18     18     18      6      6    0
 
 Antenna checking then found 41 nets (50 pins) over the ratio, and the
-routing after antenna repair began again from 4,054 violations (then 1,715,
-1,448 and 835). The run was still in that routing when the session ended, so
-release_5 has no routed ECO layout, no sign-off figure and no own-check
-result.
+routing after antenna repair began again from 4,054 violations, and after
+16 passes it still had 60 (1,715, 1,448, 835, 450, 416, 359, 254, 249, 238,
+175, 147, 109, 67, 60 and 60 after the first). The run was still in that
+routing when the session ended, so release_5 has no routed ECO layout, no
+sign-off figure and no own-check result.
 
 What the stage must still show
 ------------------------------
