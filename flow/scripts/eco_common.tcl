@@ -9,9 +9,10 @@ dict for {layer ohms} {mcon 9.50 via 4.88 via2 3.58 via3 3.49} {
 }
 
 # Extract and write one SPEF per corner
-# Extraction orders the wires of every net again, in a form that the detailed
-# router then reads wrongly (DRT-1010, and shorts on most nets), so it never
-# runs in a session that routes afterwards.
+# After an extraction in the same session, the detailed router reads the
+# routed wires wrongly (DRT-1010, or hundreds of thousands of violations on
+# nets that no edit touched), so extraction never runs in a session that
+# routes afterwards.
 proc extract_corners {name} {
     foreach {corner rc} $::extraction_corners {
         define_process_corner -ext_model_index 0 $rc
