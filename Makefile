@@ -47,38 +47,47 @@ route: global-route
 	$(LAYOUT_ORFS) route
 
 # Routed-database ECO, then the final steps in flow variant eco
-# The ECO reads variant base's routed database and writes this variant's
-# 5_route.odb, and ORFS's final steps make 6_final from it.
+# The ECO runs twice. Round one (variant eco_1) reads variant base's routed
+# database, and round two (variant eco) reads round one's, to repair what the
+# new routes of round one moved. ORFS's final steps make 6_final from round
+# two's 5_route.odb.
+ECO_1_RESULTS = build/flow/results/sky130hd/fcal_port/eco_1
 ECO_RESULTS = build/flow/results/sky130hd/fcal_port/eco
-ECO_ORFS = $(LAYOUT_ORFS) FLOW_VARIANT=eco
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
 # Each routing attempt that stops on a pin without an access point adds the
 # pin to 5_4_eco_reroute.txt, and the next attempt routes its net again.
+# $(1) is the variant read and $(2) the variant written.
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
     flow/scripts/eco_common.tcl flow/scripts/padding.tcl
-ECO_REROUTE = $(ECO_RESULTS)/5_4_eco_reroute.txt
-
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_SCRIPTS)
-	mkdir -p $(ECO_RESULTS)
-	rm -f $@ $(ECO_REROUTE)
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+eco_round = \
+	mkdir -p $(dir $(FLOW_RESULTS))$(2) && \
+	rm -f $(dir $(FLOW_RESULTS))$(2)/5_route.odb $(dir $(FLOW_RESULTS))$(2)/5_4_eco_reroute.txt && \
+	cp $(dir $(FLOW_RESULTS))$(1)/5_route.sdc $(dir $(FLOW_RESULTS))$(2)/5_route.sdc && \
+	export ECO_SOURCE=$(1) && \
+	$(LAYOUT_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	$(LAYOUT_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	for attempt in 1 2 3 4; do \
-	    pins=$$(cat $(ECO_REROUTE) 2>/dev/null | wc -l); \
-	    $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
-	    [ "$$(cat $(ECO_REROUTE) 2>/dev/null | wc -l)" -gt "$$pins" ] || exit 1; \
-	done
-	test -f $@
+	    reroute=$(dir $(FLOW_RESULTS))$(2)/5_4_eco_reroute.txt; \
+	    pins=$$(cat $$reroute 2>/dev/null | wc -l); \
+	    $(LAYOUT_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
+	    [ "$$(cat $$reroute 2>/dev/null | wc -l)" -gt "$$pins" ] || exit 1; \
+	done && \
+	test -f $(dir $(FLOW_RESULTS))$(2)/5_route.odb
+
+$(ECO_1_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_SCRIPTS)
+	$(call eco_round,base,eco_1)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_1_RESULTS)/5_route.odb
+	$(call eco_round,eco_1,eco)
 
 finish: eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Clock insertion delay at the slow corner, from the routed layout
 # A limit far under the built tree must fail before the real limit is judged.

@@ -1094,15 +1094,31 @@ are built again from the placed loads after global placement, with at most
 32 loads and 0.20 pF a buf_8, which gives a 0.5 ns slew at the slow corner.
 What the estimates still miss is repaired on the routed layout. After
 detailed routing, ``make finish`` runs an ECO on the routed database in flow
-variant eco (``runs/eco_2.rst``). It extracts both corners with the kit's
-rules, as sign-off does, reads the SDC again on that extraction so that the
-port budgets count from the routed clock arrivals, and repairs slew and
-capacitance with a 10% margin, then setup, then hold with a 0.05 ns margin.
-Only new and resized cells are legalized, and only the nets that they touch
-are routed again. The extraction runs in a session of its own, because the
-detailed router misreads the routed wires after an extraction in its own
-session (DRT-1010). The final views and every sign-off figure come from that
-variant.
+variant eco (``runs/eco_2.rst``, ``runs/eco_3.rst``). It extracts both
+corners with the kit's rules, as sign-off does, and reads the SDC again on
+that extraction so that the port budgets count from the routed clock
+arrivals. The extraction runs in a session of its own, because the detailed
+router misreads the routed wires after an extraction in its own session
+(DRT-1010).
+
+The estimates read long single wires far too fast. On release_4's layout the
+estimate gives ``ser_data[13]`` 0.69 ns, and the extraction 1.86 ns, for 1.65
+mm of met1 driven by a buf_12, so design repair leaves such nets alone. The
+ECO therefore puts a buf_8 repeater every 600 um along each net with one load
+whose extracted slew is within 5% of the limit and whose route is longer than
+600 um. At the slow extraction 600 um of met1 is about 1.1 kohm and 0.14 pF,
+which a buf_8 drives with about 0.36 ns of its own slew and about 0.16 ns more
+along the wire, so the repeaters hold the limit whatever layer the router
+takes. The repeaters follow an L-shaped path from driver to load, the one of
+the two with fewer points over a macro. Design repair then works on the rest
+without a margin, a buf_8 is put beside each driver whose net is still over
+the limit (a gate at its largest size, where repair finds no place for a
+buffer), and setup and then hold are repaired, hold with a 0.05 ns margin.
+
+Only new, resized and reconnected cells are legalized. The wires of the nets
+that they touch are removed, with those nets' antenna diodes, and only those
+nets and the ones that incremental global routing moves are routed again.
+The final views and every sign-off figure come from that variant.
 
 The placement repeats exactly: the scan stitching removes its tie cells in
 name order (``runs/place_6.rst``). Any change that moves the placement must

@@ -1,6 +1,6 @@
 # Extraction of the routed layout before the ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/5_route.odb ../base/5_route.sdc
+load_design ../$::env(ECO_SOURCE)/5_route.odb ../$::env(ECO_SOURCE)/5_route.sdc
 source flow/scripts/eco_common.tcl
 extract_corners 5_4_eco_routed
