@@ -275,3 +275,12 @@ Dashes are stages the run did not reach.
      - 0
      - --
      - same base layout as release_4
+   * - diag, eco3c, anttest, eco3d, eco3e (ECO on release_4's routed database)
+     - ``eco_3.rst``
+     - eco3d: one ECO round routed and extracted (8 passes to no violation, 3 antenna rounds)
+     - -0.087 after one round (own extraction), from -0.135
+     - --
+     - +0.093
+     - 0
+     - 0 router violations; 19 pins over slew (from 115), worst 0.82 ns
+     - 65 repeaters and 5 driver buffers; 336 cells changed, 420 nets routed again
