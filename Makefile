@@ -10,6 +10,9 @@ SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
 .DEFAULT_GOAL := all
 
+# A recipe that fails after writing its target leaves no target behind.
+.DELETE_ON_ERROR:
+
 LIB_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/$(SRAM).lib
 FAST_LIBS = $(LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/$(SRAM).lib

@@ -100,6 +100,31 @@ proc in_macro {x y} {
     return 0
 }
 
+# Move a point off any macro to the nearest side, 2 um out, and into the core
+proc off_macros {x y} {
+    set gap [expr {2 * $::dbu}]
+    foreach box $::macro_boxes {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+            continue
+        }
+        set best {}
+        foreach {distance point} [list \
+                [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+                [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+                [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+                [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]] {
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $point]
+            }
+        }
+        lassign [lindex $best 1] x y
+    }
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + $gap), [$core xMax] - $gap)}]
+    set y [expr {min(max($y, [$core yMin] + $gap), [$core yMax] - $gap)}]
+    return [list $x $y]
+}
+
 # Find the long nets with one load over the limit
 set long_nets {}
 foreach net [get_nets *] {
@@ -173,7 +198,7 @@ foreach long_net $long_nets {
 
     # Insert from the load back to the driver
     foreach point [lreverse [lindex $best 1]] {
-        lassign $point x y
+        lassign [off_macros {*}$point] x y
         insert_buffer -buffer_cell $repeater_cell -load_pins $load \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_repeater
         if {[sta::object_type $load] eq "Port"} {
@@ -248,32 +273,46 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Legalize only the new and resized cells
 source flow/scripts/padding.tcl
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 global_connect
 
 # Route the nets of new, resized and moved cells again
+# A cell that keeps its master and place only has the nets that changed on
+# its pins routed again, both the old and the new, so that one new buffer on
+# a flop's output leaves the flop's clock net alone.
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    set state [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
         continue
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
+    set names {}
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
+        foreach old [lindex [dict get $before $name] 3] new [lindex $state 3] {
+            if {$old ne $new} {
+                lappend names $old $new
+            }
+        }
+    } else {
+        set names [lindex $state 3]
+    }
+    foreach net_name $names {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set nets [$net getName] $net
         }

@@ -65,7 +65,12 @@ while {[check_antennas] && $round < 3} {
     route_changes
     incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {
+    error "eco: antenna violations are left after $round repairs"
+}
+if {[file size $::env(REPORTS_DIR)/5_4_eco_drc.rpt] > 0} {
+    error "eco: the router left violations in 5_4_eco_drc.rpt"
+}
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
