@@ -11,8 +11,9 @@ the scripts that build them, and E1 to E7 from a review of the ECO on the
 routed database in the same way. That ECO was taken out of the flow because
 the detailed router could not finish after it (runs/eco_1.rst), so E1 to E7
 describe its script as of commit b852092. The ECO stage now in the flow
-(runs/eco_2.rst) repairs the same way and carries E1 and E2 unchanged. It
-has had no review of its own, and no routed layout of it has been judged. M1 to M6 come from the protocol models
+(runs/eco_2.rst, runs/eco_3.rst) carries E1, and F1 to F7 come from a review
+of it given the scripts, the Makefile's recipe and the run records, with
+cases tested on release_4's routed database. M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
 must fail. Four switches of ``exchange_cache.m`` (``BUG_NO_COLLISION_HOLD``,
@@ -378,12 +379,14 @@ Findings
        view 140 pins were still over after repair, and the stage does not
        fail on what is left.
      - serious
-     - Not fixed. An estimate for the new nets alone would replace the
-       extracted parasitics of every other net in the session. The repair
-       keeps a 10% margin, the stage extracts again after routing and
+     - Not fixed in the session. An estimate for the new nets alone would
+       replace the extracted parasitics of every other net in the session.
+       The stage runs twice, so the second round repairs on the extraction
+       of the first round's routes, it extracts again after routing and
        reports the pins still over, and sign-off's electrical check judges
        the final layout.
-     - not covered; the stage never finished (runs/eco_1.rst)
+     - runs/eco_3.rst (eco3d: +0.029 ns after repair, -0.087 ns routed);
+       release_6
    * - E2
      - Repair resized 39 registers, and the stage then routed their clock
        nets again after it had chosen the port registers to delay, 30 leaf
@@ -436,6 +439,62 @@ Findings
      - ``flow/config.mk`` set it and listed it among the route stage's
        inputs, until the stage was taken out.
      - not covered; the stage was taken out (runs/eco_1.rst)
+
+   * - F1
+     - The routing session wrote ``5_route.odb`` and ended without error
+       when the router stopped with violations left, as in release_5 (60
+       after 16 passes). ``design_is_routed`` asks only whether each net has
+       a wire.
+     - serious
+     - The session fails when the router's violation report
+       (``5_4_eco_drc.rpt``) is not empty.
+     - the ECO routing logs of release_6 (empty report); not seen to fail
+   * - F2
+     - The antenna loop stops after three repairs, and the session went on
+       whatever the last check found. eco3d needed all three (59, 4 and 1
+       nets).
+     - serious
+     - The session fails when antenna violations are left.
+     - the ECO routing logs of release_6; not seen to fail
+   * - F3
+     - A cell that kept its master and place but had one net changed had
+       every net routed again: a buf_8 on the output of
+       ``receive_read.rxbuf_read_address[4]`` rerouted the flop's clock leaf
+       net ``core_clk_leaf_43_clock`` and removed its diodes.
+     - moderate
+     - Such a cell has only the nets that changed on its pins routed again,
+       the old and the new.
+     - release_6, round one: 184 nets named for routing, against 350 before
+   * - F4
+     - Setup repair with buffer or unbuffer moves while the incremental
+       global route is open stopped with RSZ-0074 (found route to 1 pins,
+       expected 2) on untouched nets, when forced with a 3 ns setup margin.
+     - moderate
+     - Not fixed. The stage repairs setup with no margin, where eco3d and
+       release_6 reached no such move, and the error stops the stage.
+     - not covered
+   * - F5
+     - A repeater point can fall inside a macro: both L-shaped paths of the
+       net to ``place18287/A`` put it in ``login_context``, and detailed
+       placement moved it 108 um, leaving segments of 195 and 739 um.
+     - minor
+     - A point on a macro moves to the macro's nearest side, 2 um out, and
+       every point is kept inside the core.
+     - release_6, round one
+   * - F6
+     - The stage unlocked every locked cell after legalization, the 42,769
+       tap cells included.
+     - minor
+     - Only the cells that the stage locked are unlocked.
+     - not covered
+   * - F7
+     - A failure after the routing session wrote ``5_route.odb`` (in the
+       extraction after it) left the file, and the next ``make`` took it as
+       up to date.
+     - minor
+     - The Makefile deletes the target of a failed recipe
+       (``.DELETE_ON_ERROR``).
+     - not covered
 
 Raised and not changed
 ======================

@@ -7,14 +7,9 @@ instances of it, one for each port of the host bus adapter. The die is
 2,853.0 um by 1,902.0 um, with a core of 2,792.2 um by 1,857.76 um, and holds
 ten 256x32 SRAM macros. The behaviour at the ports is described in *fcal_port interface*, and the design in *fcal_port plan*.
 
-The clock figures below come from release_4, the latest run of ``make
-signoff`` on a clean clone (``runs/release_4.rst``), and the other layout
-figures from release_1 (``runs/release_1.rst``), whose floorplan, power grid
-and scan chains release_4 keeps. The block is not signed off. The open items
-are listed in ``signoff/pending``: slew on 115 pins, among them the ``ser_``
-outputs, whose slew at the pin reaches 1.86 ns at ss against 0.75 ns, and a
-setup miss of 0.137 ns on paths from the input ``rxp_req_offset[5]``.
-
+Every figure below comes from run release_6, the ``make signoff`` on a clean
+clone from which release 1.1 was cut (``runs/release_6.rst``). It gave SIGNOFF
+PASS, and the block is signed off.
 
 Clocks
 ======
@@ -54,7 +49,7 @@ fcal_port instance against it. Because the port budgets count from the mean
 arrival at the port registers, balance the host's interface registers against
 that mean rather than against the latest sink.
 
-.. list-table:: Clock insertion delay of run release_4 (ns)
+.. list-table:: Clock insertion delay of run release_6 (ns)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -63,13 +58,13 @@ that mean rather than against the latest sink.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``, all 8,583 sinks
-     - 2.482 to 3.476
-     - 1.565 to 2.133
-     - 1.146 to 1.574
+     - 2.479 to 3.462
+     - 1.565 to 2.123
+     - 1.145 to 1.565
    * - ``core_clk``, mean of the port registers
-     - 3.123
-     - 1.804
-     - 1.223
+     - 3.113
+     - 1.798
+     - 1.220
    * - ``pcs_clk``, all 648 sinks
      - 1.734 to 1.914
      - 1.015 to 1.104
@@ -84,9 +79,9 @@ insertion-corners`` on the routed database with the flow's parasitics
 (``6_final.spef``) and the 5% late derate, and the port register means by the
 sign-off run's port skew check, which reads its own extraction. The earliest
 ``core_clk`` sinks are macro clock pins, and the latest are gated registers of
-the loop initialization buffer. The target is 3.5 ns at ss, which release_4
-meets with 0.024 ns to spare. The port registers of ``core_clk`` lie within
-0.361 ns of their mean at ss, 0.205 ns at tt and 0.133 ns at ff, against the
+the loop initialization buffer. The target is 3.5 ns at ss, which release_6
+meets with 0.038 ns to spare. The port registers of ``core_clk`` lie within
+0.360 ns of their mean at ss, 0.204 ns at tt and 0.133 ns at ff, against the
 0.5 ns that sign-off allows.
 
 
@@ -273,7 +268,7 @@ In functional use ``scan_en`` and ``test_mode`` must be held static at 0. In
 shift mode both are 1 and all three clock ports run at 20 MHz. No chain crosses a
 clock domain, so no lockup latch is needed. The chains are stitched by the
 flow after the first placement, so they exist only in the netlist, and
-``scan_out`` is tied to 0 in the RTL. In release_1 the six core_clk chains hold
+``scan_out`` is tied to 0 in the RTL. In release_6 the six core_clk chains hold
 1,423 or 1,424 flops each, chain 6 holds 648 and chain 7 holds 85.
 
 
@@ -330,22 +325,22 @@ nothing lies above met5. The drop along the straps is therefore counted as
 the block's, and your grid's drop up to the die edge adds to it. The figure
 holds only if you feed each strap at both ends.
 
-.. list-table:: Static IR drop of run release_1, slow corner, workload test
+.. list-table:: Static IR drop of run release_6, slow corner, workload test
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Limit
-     - release_1
+     - release_6
    * - Worst drop on VDD
      - 48 mV (3%)
-     - 7.75 mV (0.48%)
+     - 7.78 mV (0.49%)
    * - Worst drop on VSS
      - 48 mV (3%)
      - 7.33 mV (0.46%)
    * - Block power
      - none
-     - 120.8 mW
+     - 121.2 mW
 
 Orientation
 -----------
@@ -510,11 +505,11 @@ and fast views:
   capture included, and any arc of the Liberty models that passes through
   one,
 * the arrival at the 20 macro clock pins, among them the earliest ``core_clk``
-  sink of release_4 (2.482 ns at ss),
+  sink of release_6 (2.479 ns at ss),
 * the capacitance limit of the macro read-data pins (27.56 fF), and the
   0.75 ns slew that the block holds on the macro address and mask pins in
   place of the view's 0.04 ns limit, which no cell meets at the slow corner.
 
 The power grid and the IR analysis take 6 mW for each macro, the
-specification's figure at full load. The block power of 120.8 mW and the drop
-of 7.75 mV rest on it and are estimates too.
+specification's figure at full load. The block power of 121.2 mW and the drop
+of 7.78 mV rest on it and are estimates too.

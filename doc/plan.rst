@@ -850,8 +850,9 @@ Middle band
    region moves a unit. The slew misses of release_3 lay inside the exchange
    cache, but the worst of release_4 lie on the ``ser_`` outputs, whose port
    buffers stand beside the transmit framer, 1.7 mm from their pins
-   (``runs/rc_1.rst``). A region that moves the transmit framer and the loop
-   port east would shorten them, and has not been tried.
+   (``runs/rc_1.rst``). The routed-database ECO puts repeaters on them, and
+   in release_6 no pin is over the limit. A region that moves the transmit
+   framer and the loop port east would shorten them, and has not been tried.
 
 Pins
    .. list-table::
@@ -1118,7 +1119,12 @@ buffer), and setup and then hold are repaired, hold with a 0.05 ns margin.
 Only new, resized and reconnected cells are legalized. The wires of the nets
 that they touch are removed, with those nets' antenna diodes, and only those
 nets and the ones that incremental global routing moves are routed again.
-The final views and every sign-off figure come from that variant.
+The ECO runs twice, the second time on the first round's routed and extracted
+layout, because the nets that a round changes are timed with no wire in its
+own session. In release_6 the first round left 5 pins over the limit and the
+second none, with +0.031 ns of setup at sign-off (``runs/release_6.rst``).
+The final views and every sign-off figure come from the second round's
+variant, eco.
 
 The placement repeats exactly: the scan stitching removes its tie cells in
 name order (``runs/place_6.rst``). Any change that moves the placement must

@@ -1,6 +1,99 @@
-=====================
-fcal_port release 1.0
-=====================
+==================
+fcal_port releases
+==================
+
+Release 1.1
+===========
+
+Release 1.1 is the fcal_port block as built by ``make signoff`` in run
+release_6 (``runs/release_6.rst``), with the RTL frozen at commit 04821c8. It
+is **signed off**: the sign-off command gave SIGNOFF PASS with 29 checks
+passed and none open, and every own check of the run passed. The run's clone
+was made at 9e464ef and brought to 3152875 before the routed-database ECO
+began and to 0cb3942 before the sign-off command ran. The commits between
+change only the ECO scripts, the Makefile's ECO recipe, documents and
+``signoff/pending``. ``signoff run --release`` on the same layout gave
+SIGNOFF PASS with the same 29 checks, and ``signoff run --record`` wrote
+this run's figures into ``runs/signoff.csv``.
+
+What changed from 1.0
+---------------------
+
+* The clock trees were redesigned, and the core clock meets its 3.5 ns
+  insertion delay, its port skew and its clock-pin slew (``runs/cts_2.rst``,
+  ``runs/release_3.rst``).
+* The flow's estimates are fitted to the slow-corner extraction, and the scan
+  enable and reset trees are built from the placed loads (``runs/rc_1.rst``).
+* A routed-database ECO in two rounds puts repeaters on long routed nets,
+  buffers weak drivers, takes an unneeded hold delay cell off an input path
+  and routes only what it changed (``runs/eco_3.rst``). It closed the last
+  115 slew misses and the setup miss of release_4.
+
+Contents
+--------
+
+The contents are those of release 1.0, below, with the ECO scripts
+(``flow/scripts/eco*.tcl``) among the flow scripts, and the hand-off views
+built by ``make views`` from variant eco's ``6_final.odb``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - release_6
+   * - Line rate, each direction
+     - at most 527 words a frame
+     - 527 and 527
+   * - Receive-buffer read
+     - at most 5 core cycles
+     - 4
+   * - Setup, every mode and clock, ss
+     - at least 0
+     - +0.031 ns
+   * - Hold and removal, every corner
+     - at least 0
+     - +0.095 ns and +0.175 ns
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.49% VDD, 0.46% VSS
+   * - Core clock insertion delay, ss
+     - at most 3.5 ns
+     - 3.462 ns
+   * - Port skew of core_clk port registers
+     - at most 0.5 ns
+     - 0.360 ns at ss
+   * - Clock-pin slew, tt
+     - at most 150 ps
+     - 145.5 ps
+   * - Slew and capacitance
+     - Liberty's and the SDC's limits
+     - no pin over at any corner
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+
+Known weaknesses
+----------------
+
+* SRAM timing and power rest on the kit's typical-only view and the
+  specification's 6 mW a macro, so every figure that crosses an SRAM is an
+  estimate.
+* Setup closes with 0.031 ns to spare at ss, on the input ``rxp_data_ready``.
+* Two mutants survive with their reasons (``doc/testbench.rst``), and
+  ``+test=init +init_bad_lisa`` fails as a listed miss: a bad LISA after a
+  good one replaces ALPA_MAP.
+* The elasticity buffer inserts IDLE where FC-AL practice inserts the
+  current fill word (``doc/design_review.rst``).
+* The ECO's guards against router and antenna violations left have not been
+  seen to fail (``doc/design_review.rst``, F1 and F2).
+
+Release 1.0
+===========
 
 Release 1.0 is the fcal_port block as built by ``make signoff`` from a clean
 clone of commit bb04756 (run release_1, ``runs/release_1.rst``), with the RTL
@@ -11,7 +104,7 @@ this release (26 checks pass, clocks and electrical open), and ``signoff run
 bars.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +131,7 @@ Contents
      - ``runs/``
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +172,9 @@ Results
      - clean
 
 Open items
-==========
+----------
 
-Each is listed in ``signoff/pending`` with its figure and cause.
+Each was listed in ``signoff/pending`` with its figure and cause. Release 1.1 closes all three.
 
 * The core_clk insertion delay is 4.051 ns against 3.5 ns, after three
   attempts on the tree (``runs/cts_2.rst``). The tree reads about 3.3 ns
@@ -95,7 +188,7 @@ Each is listed in ``signoff/pending`` with its figure and cause.
   added after the last design repair.
 
 Known weaknesses
-================
+----------------
 
 * SRAM timing and power rest on the kit's typical-only view and the
   specification's 6 mW a macro, so every figure that crosses an SRAM is an

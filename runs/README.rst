@@ -6,7 +6,7 @@ Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
 with placement parasitics and ideal clocks until the clock tree is built, and
 from the sign-off command's own extraction for the routed runs. ``signoff.csv``
-holds the figures of release_4's whole sign-off run, written by ``signoff run
+holds the figures of release_6's whole sign-off run, written by ``signoff run
 --record``, which the command's record check compares against.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
@@ -284,3 +284,12 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router violations; 19 pins over slew (from 115), worst 0.82 ns
      - 65 repeaters and 5 driver buffers; 336 cells changed, 420 nets routed again
+   * - release_6
+     - ``release_6.rst``
+     - ``make signoff`` from a clean clone, two ECO rounds, GDS; SIGNOFF PASS
+     - +0.031 over all clocks (sign-off; per clock not read)
+     - 0
+     - +0.095
+     - 0
+     - 0 router violations, 0 DRC, LVS pass; no pin over slew or capacitance
+     - 542,211 um2 of cells

@@ -2,16 +2,16 @@ name,figure,value
 fcal_port,bench_rx_frame_words,527
 fcal_port,bench_rx_read_cycles,4
 fcal_port,bench_tx_frame_words,527
-fcal_port,cell_area_um2,541039
+fcal_port,cell_area_um2,542211
 fcal_port,core_area_um2,5.18724e+06
 fcal_port,die_area_um2,5.42641e+06
 fcal_port,excepted_endpoints,2566
 fcal_port,exceptions,18
-fcal_port,hold_slack_ns,0.094649
+fcal_port,hold_slack_ns,0.09516
 fcal_port,max_delays_ns,96.523
 fcal_port,period_ns,12.549
-fcal_port,power_mw,121.104
-fcal_port,setup_slack_ns,-0.136817
+fcal_port,power_mw,121.163
+fcal_port,setup_slack_ns,0.030867
 fcal_port,synth_cells,31063
 fcal_port,timed_endpoints,46361
-fcal_port,wire_length_um,3.56955e+06
+fcal_port,wire_length_um,3.56759e+06
