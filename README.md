@@ -92,7 +92,7 @@ Closed:
   with the parasitics state that EST-0104 had stopped (`runs/rc_1.rst`).
 - Placement repeats from run to run (`runs/place_6.rst`), and release_6 reproduced release_4's
   routed base layout bit for bit.
-- CI time: 941 s on a clean clone of d5126f2 with an empty `HOME` (5 passed, 0 failed).
+- CI time: 1,024 s on a clean clone of e561896 with an empty `HOME` (5 passed, 0 failed; 941 s at d5126f2).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table).
 
@@ -123,7 +123,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-d5126f2 with an empty `HOME` it gave 5 passed, 0 failed in 941 s.
+e561896 with an empty `HOME` it gave 5 passed, 0 failed in 1,024 s.
 
 | Command | What it does |
 |---|---|
