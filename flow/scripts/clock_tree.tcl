@@ -265,6 +265,39 @@ puts "clock_tree: added [dict get $::tree_cells buffer] clkbuf_16, [dict get $::
 # Supply pins of the new cells
 global_connect
 
+# Widen the upper nets of the core clock tree
+# The trunk, the roots' nets and the nets of each tree's top level run up to
+# about 1.5 mm on met3 and met4, where the maximum RC rules of the slow corner
+# give 35% more resistance than the nominal ones, and at the slow corner their
+# stages are the slowest of the tree. Double width halves the resistance, and
+# double spacing keeps the coupling of the wider wire down. The levels below
+# keep the default rule: on the mended RTL, the rule on them left global
+# routing unconverged in the exchange cache (runs/cts_3.rst).
+# wide_depth counts the nets from the trunk down.
+set wide_depth 3
+create_ndr -name clock_double -width {*2} -spacing {*2}
+set wide_nets {}
+set nets [list [$block findNet core_clk_trunk]]
+for {set depth 0} {$depth < $wide_depth && [llength $nets]} {incr depth} {
+    set below {}
+    foreach net $nets {
+        assign_ndr -ndr clock_double -net [$net getName]
+        lappend wide_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend below [$output getNet]
+                }
+            }
+        }
+    }
+    set nets $below
+}
+puts "clock_tree: [llength $wide_nets] core_clk nets at double width and spacing: [lsort $wide_nets]"
+
 # Keep the trees as built
 # The flow next clones every clock inverter so that each drives one load, and
 # then runs the tree builder, which buffers the port net again. The trees
