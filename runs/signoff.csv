@@ -1,6 +1,6 @@
 name,figure,value
 fcal_port,bench_rx_frame_words,527
-fcal_port,bench_rx_read_cycles,4
+fcal_port,bench_rx_read_cycles,5
 fcal_port,bench_tx_frame_words,527
 fcal_port,cell_area_um2,542211
 fcal_port,core_area_um2,5.18724e+06
