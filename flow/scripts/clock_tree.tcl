@@ -265,14 +265,16 @@ puts "clock_tree: added [dict get $::tree_cells buffer] clkbuf_16, [dict get $::
 # Supply pins of the new cells
 global_connect
 
-# Widen the upper nets of the core clock tree
-# The trunk, the roots' nets and the nets of each tree's top level run up to
-# about 1.5 mm on met3 and met4, where the maximum RC rules of the slow corner
-# give 35% more resistance than the nominal ones, and at the slow corner their
+# Widen the upper nets of the core clock register tree
+# The trunk, the root's net and the nets of the top level run up to about
+# 1.5 mm on met3 and met4, where the maximum RC rules of the slow corner give
+# 35% more resistance than the nominal ones, and at the slow corner their
 # stages are the slowest of the tree. Double width halves the resistance, and
 # double spacing keeps the coupling of the wider wire down. The levels below
-# keep the default rule: on the mended RTL, the rule on them left global
-# routing unconverged in the exchange cache (runs/cts_3.rst).
+# keep the default rule, since with it global routing did not converge in the
+# exchange cache. The macro tree reaches its pins well inside the limit and
+# keeps the default too, because its wide nets at the south row's inner edge
+# pushed an SRAM read-data net into a gcell of no capacity (runs/cts_3.rst).
 # wide_depth counts the nets from the trunk down.
 set wide_depth 3
 create_ndr -name clock_double -width {*2} -spacing {*2}
@@ -281,12 +283,18 @@ set nets [list [$block findNet core_clk_trunk]]
 for {set depth 0} {$depth < $wide_depth && [llength $nets]} {incr depth} {
     set below {}
     foreach net $nets {
+        set register_loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock]
+                    && ![string match core_clk_macro_* [$inst getName]]} {
+                lappend register_loads $inst
+            }
+        }
+        if {![llength $register_loads]} continue
         assign_ndr -ndr clock_double -net [$net getName]
         lappend wide_nets [$net getName]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
+        foreach inst $register_loads {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend below [$output getNet]
