@@ -265,47 +265,6 @@ puts "clock_tree: added [dict get $::tree_cells buffer] clkbuf_16, [dict get $::
 # Supply pins of the new cells
 global_connect
 
-# Widen the upper nets of the core clock register tree
-# The trunk, the root's net and the nets of the top level run up to about
-# 1.5 mm on met3 and met4, where the maximum RC rules of the slow corner give
-# 35% more resistance than the nominal ones, and at the slow corner their
-# stages are the slowest of the tree. Double width halves the resistance, and
-# double spacing keeps the coupling of the wider wire down. The levels below
-# keep the default rule, since with it global routing did not converge in the
-# exchange cache. The macro tree reaches its pins well inside the limit and
-# keeps the default too, because its wide nets at the south row's inner edge
-# pushed an SRAM read-data net into a gcell of no capacity (runs/cts_3.rst).
-# wide_depth counts the nets from the trunk down.
-set wide_depth 3
-create_ndr -name clock_double -width {*2} -spacing {*2}
-set wide_nets {}
-set nets [list [$block findNet core_clk_trunk]]
-for {set depth 0} {$depth < $wide_depth && [llength $nets]} {incr depth} {
-    set below {}
-    foreach net $nets {
-        set register_loads {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock]
-                    && ![string match core_clk_macro_* [$inst getName]]} {
-                lappend register_loads $inst
-            }
-        }
-        if {![llength $register_loads]} continue
-        assign_ndr -ndr clock_double -net [$net getName]
-        lappend wide_nets [$net getName]
-        foreach inst $register_loads {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend below [$output getNet]
-                }
-            }
-        }
-    }
-    set nets $below
-}
-puts "clock_tree: [llength $wide_nets] core_clk nets at double width and spacing: [lsort $wide_nets]"
-
 # Keep the trees as built
 # The flow next clones every clock inverter so that each drives one load, and
 # then runs the tree builder, which buffers the port net again. The trees
