@@ -329,3 +329,21 @@ Dashes are stages the run did not reach.
      - 143 passes, stopped; 8 after repair; 0
      - --
      - --
+   * - grt_8 (trial)
+     - ``cts_3.rst``
+     - tree and global route of b1f4d70 with the trunk, roots' nets and top-level nets of both trees wide (8 nets)
+     - --
+     - --
+     - --
+     - 45 after 30 extra passes (GRT-0116)
+     - --
+     - --
+   * - top_nets_8
+     - ``cts_3.rst``
+     - ``make signoff`` on a clean clone of 6f92076 (register tree's trunk, root and top nets wide), routed, stopped in the ECO
+     - --
+     - --
+     - --
+     - 0
+     - 0 router violations
+     - insertion at ss with the maximum RC rules 3.944 ns

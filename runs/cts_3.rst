@@ -127,3 +127,81 @@ Not checked
 
 None of the three trials was routed in detail, so no insertion delay was
 measured on the mended RTL.
+
+The wide rule on the top nets only
+----------------------------------
+
+The stage delays above put most of the wide rule's gain in the root and
+top-level stages (0.164 and 0.089 ns), whose nets are the trunk, the roots'
+nets and the top level's nets. A trial from the same placement of b1f4d70 gave
+the rule to those 8 nets of both trees (commit 68d1b4f), found by walking three
+nets down from the trunk. Global routing stopped after its 30 extra passes::
+
+  met3            615601        158122           25.69%             1 /  1 / 29
+  met4            397007         63839           16.08%             0 /  1 / 15
+  Total          2149429        525733           24.46%             1 /  3 / 45
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report holds two gcells. One, at (1221, 793), lies at the
+edge of the exchange cache with one track too many. The other, at (1835, 455)
+on the inner edge of the south row, has no vertical capacity and holds
+``tx_buffer_bank0.read_data[0]``, the same net that stopped the width-only
+trial. The macro tree's top net runs down to its level-3 driver at that edge.
+The macro pins are reached at 2.4 to 2.7 ns, well inside the limit, so from
+6f92076 the rule follows the register tree only: the trunk, the register
+root's net and the three top-level nets (5 nets). Release 1.1's tree with no
+rule routes this placement with no overflow.
+
+Two other changes of the tree were tried on the same placement with placement
+estimates at ss (``scripts/insertion_delay.tcl`` without parasitics), and
+neither was kept:
+
+=============================================  =================
+Tree                                            Latest core_clk
+=============================================  =================
+Release 1.1's                                   3.237 ns
+A port driver and trunk for each tree           3.270 ns
+clkbuf_16 at level 1, one inverter level less   3.257 ns
+=============================================  =================
+
+A second port driver doubles the input load that the port's driving cell sees
+(0.126 to 0.191 ns to the drivers' inputs), which takes what the lighter trunk
+gives the root. The clkbuf_16's small input lets a level-2 inverter drive 7
+level-1 cells in place of 3.5, so the tree loses its fourth inverter level,
+but the buffer's own stage takes 0.63 ns where an inverter takes 0.38 ns.
+
+The wide rule on the register tree's top nets, routed
+-----------------------------------------------------
+
+With the rule on the trunk, the register root's net and the three top-level
+nets (commit 6f92076), ``make signoff`` on a clean clone routed the mended
+RTL: global routing converged after 19 extra passes with no overflow
+(4,544,698 um), and detailed routing ended clean after three rounds with
+antenna repair, in 56 minutes on 12 threads. The layout read, on variant
+base's ``5_route.odb`` with each corner's own rules (the run was stopped in
+the ECO, which does not touch clock nets):
+
+=====================================  ==============================
+Figure (latest core_clk sink)          wide rule on 5 nets
+=====================================  ==============================
+ss, maximum rules (limit 3.5 ns)       3.944 ns
+tt, nominal rules                      2.303 ns
+ff, minimum rules                      1.556 ns
+Earliest sink at ss, maximum rules     2.892 ns
+=====================================  ==============================
+
+``runs/cts_3/insertion_top_nets_ss_max.txt`` gives the stages. The root stage
+takes 1.269 ns, against 0.785 ns on release 1.1's layout. The detailed router
+did not keep the wide trunk on met4 up the channel, where release 1.1's trunk
+runs 588 um. It took it 513 um up the channel on met2 and 124 um across on
+met1 at y = 542 um, then above both roots to y = 1,305 um and 196 um back
+down on met2 to the macro root. In the maximum-rule SPEF the trunk has
+1,976 ohm of wire against 1,040 ohm on release 1.1's layout, and its met2
+run alone 855 ohm. The rule is taken out again (ea76e16), and the release
+layout is built with release 1.1's tree.
+
+This was the third tree for the slow corner with the maximum RC rules, after
+the rule on all 47 upper nets (routes on release 1.1's RTL only) and the
+narrower rules of the trials above (none routed the mended RTL). The
+insertion delay is therefore listed as a miss, with the figure of the
+release layout.
