@@ -205,3 +205,10 @@ the rule on all 47 upper nets (routes on release 1.1's RTL only) and the
 narrower rules of the trials above (none routed the mended RTL). The
 insertion delay is therefore listed as a miss, with the figure of the
 release layout.
+
+``runs/cts_3/trunk_routes.png`` shows the trunk of each layout, release 1.1's
+on the left and the wide one on the right, over the south row's middle
+macros: met1 red, met2 orange, met3 green and met4 blue. It was drawn by
+``flow/scripts/layout_image.tcl`` with ``IMAGE_NETS=core_clk_trunk`` on each
+``5_route.odb``, and the two SVGs were cropped to 700 by 560 pixels at
+(300, 240) and joined with ImageMagick's ``convert``.

@@ -34,7 +34,11 @@ puts $channel "<svg xmlns='http://www.w3.org/2000/svg' width='1200' height='[exp
 puts $channel "<rect width='100%' height='100%' fill='#ffffff' stroke='#000000'/>"
 
 # Cells, darker where denser
+# A picture of routed nets leaves them out, since fill covers every row.
 set full [expr {$bin * $bin * $um * $um}]
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+    set density [dict create]
+}
 dict for {key area} $density {
     lassign [split $key ,] column row
     set share [expr {min(1.0, $area / $full)}]
@@ -74,6 +78,45 @@ if {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION) ne ""} {
     }
     close $report
     puts "layout_image: $cells overflowing routing cells from $::env(IMAGE_CONGESTION)"
+}
+
+# Routed wires of the nets in IMAGE_NETS, coloured by layer
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+    set colors {met1 #e02020 met2 #f08000 met3 #20a020 met4 #2040e0}
+    foreach name $::env(IMAGE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            puts "layout_image: FAIL, $name has no routed wire"
+            exit 1
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set previous {}
+        set length 0.0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+                set previous {}
+            } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous] && $point ne $previous} {
+                    lassign $previous x1 y1
+                    lassign $point x2 y2
+                    set color [expr {[dict exists $colors $layer] ? [dict get $colors $layer] : "#000000"}]
+                    set left [expr {min($x1, $x2) / $um * $scale - 1.5}]
+                    set top [expr {[y_of [expr {max($y1, $y2) / $um}]] - 1.5}]
+                    set across [expr {abs($x2 - $x1) / $um * $scale + 3}]
+                    set down [expr {abs($y2 - $y1) / $um * $scale + 3}]
+                    puts $channel "<rect x='[format %.1f $left]' y='[format %.1f $top]' width='[format %.1f $across]' height='[format %.1f $down]' fill='$color'/>"
+                    set length [expr {$length + (abs($x2 - $x1) + abs($y2 - $y1)) / $um}]
+                }
+                set previous $point
+            }
+        }
+        puts "layout_image: $name, [format %.0f $length] um of wire drawn"
+    }
 }
 
 # Pins
