@@ -346,4 +346,4 @@ Dashes are stages the run did not reach.
      - --
      - 0
      - 0 router violations
-     - insertion at ss with the maximum RC rules 3.944 ns
+     - insertion at ss with the maximum RC rules 3.944 ns, against 3.917 ns with no wide net (release_8's routed tree)

@@ -177,28 +177,48 @@ With the rule on the trunk, the register root's net and the three top-level
 nets (commit 6f92076), ``make signoff`` on a clean clone routed the mended
 RTL: global routing converged after 19 extra passes with no overflow
 (4,544,698 um), and detailed routing ended clean after three rounds with
-antenna repair, in 56 minutes on 12 threads. The layout read, on variant
-base's ``5_route.odb`` with each corner's own rules (the run was stopped in
-the ECO, which does not touch clock nets):
+antenna repair, in 56 minutes on 12 threads. The run was then stopped in the
+ECO, which does not touch clock nets, and restarted from the tree with the
+rule taken out (ea76e16), which is the release run, release_8. Both layouts
+were read on variant base's ``5_route.odb`` with each corner's own rules:
 
-=====================================  ==============================
-Figure (latest core_clk sink)          wide rule on 5 nets
-=====================================  ==============================
-ss, maximum rules (limit 3.5 ns)       3.944 ns
-tt, nominal rules                      2.303 ns
-ff, minimum rules                      1.556 ns
-Earliest sink at ss, maximum rules     2.892 ns
-=====================================  ==============================
+=====================================  ==============  ==============
+Figure (latest core_clk sink)          5 wide nets     no wide net
+=====================================  ==============  ==============
+ss, maximum rules (limit 3.5 ns)       3.944 ns        3.917 ns
+tt, nominal rules                      2.303 ns        2.256 ns
+ff, minimum rules                      1.556 ns        1.515 ns
+Earliest sink at ss, maximum rules     2.892 ns        2.460 ns
+=====================================  ==============  ==============
 
-``runs/cts_3/insertion_top_nets_ss_max.txt`` gives the stages. The root stage
-takes 1.269 ns, against 0.785 ns on release 1.1's layout. The detailed router
-did not keep the wide trunk on met4 up the channel, where release 1.1's trunk
-runs 588 um. It took it 513 um up the channel on met2 and 124 um across on
-met1 at y = 542 um, then above both roots to y = 1,305 um and 196 um back
-down on met2 to the macro root. In the maximum-rule SPEF the trunk has
-1,976 ohm of wire against 1,040 ohm on release 1.1's layout, and its met2
-run alone 855 ohm. The rule is taken out again (ea76e16), and the release
-layout is built with release 1.1's tree.
+The stages to the latest sink at ss show where the rule helped and where it
+cost (``runs/cts_3/insertion_top_nets_ss_max.txt`` and
+``insertion_mended_ss_max.txt``), as time added by each stage::
+
+  stage                 5 wide nets     no wide net
+  port driver            0.404           0.626
+  root                   1.269           0.596
+  level 4                0.596           0.898
+  level 3                0.462           0.541
+  level 2                0.354           0.394
+  level 1                0.321           0.328
+  clock gate copy        0.537           0.529
+
+The wide root net and top-level nets took 0.38 ns off the next two stages,
+but the trunk cost 0.45 ns more. The detailed router did not keep the wide
+trunk on met4 up the channel, where release 1.1's trunk runs 588 um. It took
+it 513 um up the channel on met2 and 124 um across on met1 at y = 542 um,
+then above both roots to y = 1,305 um and 196 um back down on met2 to the
+macro root. In the maximum-rule SPEF the wide trunk has 1,976 ohm of wire,
+and its met2 run alone 855 ohm.
+
+The mended RTL's placement also puts the register root's top items further
+apart than release 1.1's did (level-4 drivers at x = 403 to 1,185 um and
+y = 745 to 1,083 um), so without the rule the level-4 stage takes 0.898 ns
+and the latest sink is 3.917 ns, against 3.662 ns on release 1.1's RTL. Adding
+the two rows' better stages, the rule on the root net and the top-level nets
+with the trunk left at the default would give about 3.49 ns, which is not
+enough margin to call a fix and was not built.
 
 This was the third tree for the slow corner with the maximum RC rules, after
 the rule on all 47 upper nets (routes on release 1.1's RTL only) and the
