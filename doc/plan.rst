@@ -973,7 +973,7 @@ Middle band
    cache, but the worst of release_4 lie on the ``ser_`` outputs, whose port
    buffers stand beside the transmit framer, 1.7 mm from their pins
    (``runs/rc_1.rst``). The routed-database ECO puts repeaters on them, and
-   in release_6 no pin is over the limit. A region that moves the transmit
+   in release_8 no signal pin is over the limit. A region that moves the transmit
    framer and the loop port east would shorten them, and has not been tried.
 
 Pins
@@ -1160,7 +1160,9 @@ inverter an edge slow enough to take about 0.94 ns, which the load model,
 counting capacitance alone, does not see (``runs/route_3.rst``). With gate
 copies of 0.038 pF the built tree reads 3.208 ns, the root carries three top
 items on 0.46 pF, and the routed layout reads 3.359 ns (release_3,
-``runs/release_3.rst``). ``make
+``runs/release_3.rst``). Read with the kit's maximum RC rules, which the slow
+corner takes, the routed tree of the mended RTL reads 3.911 ns, over the
+limit (``runs/release_8.rst``, ``runs/cts_3.rst``). ``make
 tree-insertion`` measures the built tree from the port with placement
 parasitics and fails above 3.5 ns, and ``make insertion-delay`` measures the
 routed layout.
@@ -1176,11 +1178,9 @@ A driver stands at the centroid of its loads, or beside a macro where the
 centroid falls on one, and detailed placement then legalizes it. The flow's
 inverter cloning and its tree builder are not run on the built trees.
 
-On the final placement the core_clk tree has 1,637 leaf drivers, four
+On release_8's placement the core_clk tree has 1,757 leaf drivers, four
 register levels and four macro levels, and reaches the latest flop in
-3.322 ns with placement parasitics. Every clock pin stays under 150 ps at the
-typical corner, and the port registers lie within 0.31 ns of their mean at
-the slow corner (``runs/cts_2.rst``).
+3.274 ns with placement parasitics (``runs/release_8.rst``).
 
 The first built tree, with clkbuf_16 at every level, a buffer level under
 every clock gate and fanout of four at the lower branch levels, needed nine
@@ -1243,8 +1243,9 @@ that they touch are removed, with those nets' antenna diodes, and only those
 nets and the ones that incremental global routing moves are routed again.
 The ECO runs twice, the second time on the first round's routed and extracted
 layout, because the nets that a round changes are timed with no wire in its
-own session. In release_6 the first round left 5 pins over the limit and the
-second none, with +0.031 ns of setup at sign-off (``runs/release_6.rst``).
+own session. In release_8 the first round left 12 pins over the limit and the
+second 2, two core_clk inverter inputs, which the ECO does not touch
+(``runs/release_8.rst``).
 The final views and every sign-off figure come from the second round's
 variant, eco.
 

@@ -2,11 +2,93 @@
 fcal_port releases
 ==================
 
-Release 1.1
+Release 1.2
 ===========
 
-No later release has been cut. The main line mends the faults listed under
-Known weaknesses below, and is not yet signed off (README).
+Release 1.2 is the fcal_port block as built by ``make signoff`` in run
+release_8 (``runs/release_8.rst``), at commit ea76e16. It is **not signed
+off**. The sign-off command gave SIGNOFF FAIL: 27 checks passed, the electrical check failed on the two clock pins below, and the record check was open, because ``runs/signoff.csv`` held release_6's layout figures, and the project's insertion-delay
+check failed. The core clock reaches its latest register in 3.911 ns at ss
+with the kit's maximum RC rules, against 3.5 ns, after three trees were tried
+(``runs/cts_3.rst``), and two inputs of core_clk inverters on the register
+root's net are over the 0.75 ns slew limit at ss. Both misses stand in
+``signoff/pending`` with their figures and cause.
+
+What changed from 1.1
+---------------------
+
+* Six RTL faults are mended, each with a testbench case that failed on 1.1's
+  RTL: a LIP from another port during initialization now starts it again, a
+  committed frame leaves whole ahead of the first LIP, an init frame is sent
+  whole before a disable, a CONTROL.init write or a restart, ALPA_MAP loads
+  from a LISA only once the frame is good, a login that names the own AL_PA
+  completes with status 1 and no OPN, and a read that meets the framer's
+  writes of one beat takes 5 cycles. The plan, the interface and the review
+  table (rows V1 to V10, W1 and W2) say the new rules.
+* The insertion delay is read with each corner's own RC rules (maximum at
+  ss, nominal at tt, minimum at ff), and the hand-off SPEF includes the via
+  resistances.
+* The clock tree is 1.1's. On the mended RTL's placement it reads 3.911 ns
+  at ss with the maximum rules, where 1.1's layout read 3.662 ns.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - release_8
+   * - Line rate, each direction
+     - at most 527 words a frame
+     - 527 and 527
+   * - Receive-buffer read
+     - at most 5 core cycles
+     - 5
+   * - Setup, every mode and clock, ss
+     - at least 0
+     - +0.411 ns
+   * - Hold and removal, every corner
+     - at least 0
+     - +0.072 ns and +0.171 ns
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.48% VDD, 0.46% VSS
+   * - Core clock insertion delay, ss, maximum RC rules
+     - at most 3.5 ns
+     - **3.911 ns**
+   * - Port skew of core_clk port registers
+     - at most 0.5 ns
+     - 0.411 ns at ss
+   * - Clock-pin slew, tt
+     - at most 150 ps
+     - 128.3 ps
+   * - Slew and capacitance
+     - Liberty's and the SDC's limits
+     - **2 pins over slew at ss** (0.935 and 0.785 ns), none over capacitance
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+
+Known weaknesses
+----------------
+
+* SRAM timing and power rest on the kit's typical-only view and the
+  specification's 6 mW a macro, so every figure that crosses an SRAM is an
+  estimate.
+* Three control mutants survive the run's draw (``doc/testbench.rst``): the
+  two known ones and one in ``loop_port``'s own-ARB decode, for which no
+  better test has been written yet.
+* The elasticity buffer inserts IDLE where FC-AL practice inserts the
+  current fill word (``doc/design_review.rst``).
+* No port has a timer, so a restart that no init frame of the restarting
+  port shows to the engine, or a disable during initialization, can leave the
+  loop waiting until the host writes CONTROL.init.
+
+Release 1.1
+===========
 
 Release 1.1 is the fcal_port block as built by ``make signoff`` in run
 release_6 (``runs/release_6.rst``), with the RTL frozen at commit 04821c8. It

@@ -487,6 +487,12 @@ that none can.
        entry. This argument and the probe have not been repeated on the
        current ``loop_init``, to which the patch no longer applies. The
        mutant survives the mutants check there as well.
+   * - ``loop_port``, ``rx_arb_own``
+     - ``rx_word`` stuck at 1 in the own-ARB decode, so a word kind of ARB
+       counts in a cycle with no received word
+     - Not caught in the mutants check of run release_8. No test has been
+       written for it yet, and whether a test at the ports can catch it has
+       not been worked out.
    * - ``rx_framer``, ``frame_bad``
      - bad-length-or-CRC term at the EOF stuck at 0
      - ``+test=errors``, bad frames judged at their EOF. The mutant keeps each

@@ -9,27 +9,29 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run release_6): ten SRAMs in two rows, logic in the band between them](runs/release_6/layout.png)
+![fcal_port routed (run release_8): ten SRAMs in two rows, logic in the band between them](runs/release_8/layout.png)
 
-**Status: not signed off.** The RTL at this commit mends six faults found after release 1.1
-(loop initialization restarts, a committed frame and an init frame sent whole, ALPA_MAP from a
-good LISA only, no command to the own AL_PA, and the 5-cycle read in every case), and no
-`make signoff` of it has finished yet. Release 1.1 (`doc/release.rst`, run release_6, RTL of
-04821c8) was signed off at the time, but its 3.462 ns insertion delay was read on the
-platform's nominal wires. Rebuilt from the same RTL and flow and read with the kit's maximum RC
-rules, which the plan gives for the slow corner, its tree reaches 3.662 ns against the 3.5 ns
-limit (`runs/cts_3.rst`, before the ECO, which does not touch clock nets). Double width and
-spacing on the tree's upper nets read 3.254 ns on that layout, but with the mended RTL global
-routing did not converge with that rule (run release_7, stopped after 70 minutes,
-`runs/release_7.rst`, and two trials in `runs/cts_3.rst`), so the flow keeps release 1.1's tree
-and the insertion delay is a listed miss in `signoff/pending`.
+**Status: not signed off.** Release 1.2 (`doc/release.rst`) is the layout of run release_8,
+`make signoff` on a clean clone at ea76e16 (`runs/release_8.rst`). Its RTL mends six faults
+found after release 1.1: loop initialization restarts on a LIP from another port, a committed
+frame and an init frame are sent whole, ALPA_MAP loads from a good LISA only, no command is
+sent to the own AL_PA, and every receive-buffer read takes at most 5 cycles. The sign-off
+command gave SIGNOFF FAIL: 27 checks passed, the electrical check failed on two core_clk inverter inputs, and the record check was open, because `runs/signoff.csv` held release_6's layout figures. The core clock insertion delay is 3.911 ns at ss with the kit's maximum
+RC rules, against 3.5 ns, and two core_clk inverter inputs on the register root's net are over
+the 0.75 ns slew limit at ss (0.935 and 0.785 ns). Three trees were tried for the insertion
+delay (`runs/cts_3.rst`), so it is listed as a miss with its cause in `signoff/pending`, and the
+slew miss comes from the same net. Release 1.1 (run release_6) was signed off at the time, but
+its 3.462 ns was read on the platform's nominal wires; with the maximum rules its tree reads
+3.662 ns.
 
 The ECO runs in two rounds on the routed database (`flow/scripts/eco*.tcl`,
 `runs/eco_3.rst`). It puts repeaters every 600 um on long nets with one load that the kit's
 extraction puts over the slew limit, which the flow's estimates read at less than half their
 extracted slew, buffers the drivers that design repair cannot size out of the limit, takes
-a hold delay cell off the one input path that missed setup, and routes only what it changed.
-It took release_4's 115 pins over the slew limit and -0.137 ns of setup to none and +0.031 ns.
+a hold delay cell off an input path that misses setup, and routes only what it changed. In
+release_8 it took 156 pins over the slew limit to the two clock pins above, which it does not
+touch. No functional patch or metal-only change exists, so every script of the ECO is part of
+the flow.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The changes since are the six mends of
@@ -44,34 +46,32 @@ at 1.5:1 gives is fixed with it:
 
 ## Targets and results
 
-The layout figures are release 1.1's, from run release_6 (`make signoff` on a clean clone, at
-0cb3942 when judged, flow of 3152875), on the RTL of 04821c8, and are not yet repeated on the
-mended RTL. The bench figures of the mended RTL come from the function checks at b1f4d70 (run
-function_7, `runs/release_7.rst`), where the Run column says so.
+Every figure comes from run release_8, `make signoff` on a clean clone at ea76e16
+(`runs/release_8.rst`), whose sign-off command run and own checks judged one layout.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 | function_7, bench | b1f4d70 |
-| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 | function_7, bench | b1f4d70 |
-| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 (4 on 1.1's bench, which met no framer write) | function_7, bench | b1f4d70 |
-| Bench on RTL, synthesized and final netlists | pass | RTL: pass, 12 runs (function_7); netlists: pass on 1.1 (gatesim 24 items), not yet run on the mended RTL | function_7; release_6 | b1f4d70; 0cb3942 |
-| RTL coverage | 90% lines and branches | 99.4% lines, 98.5% branches | function_7 | b1f4d70 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | function_7 | b1f4d70 |
-| Cells | about 35,000 (ceiling 70,000) | 30,941 synthesized (31,063 for 1.1) | release_7, synthesis | 0527730 |
-| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 | release_6 | 0cb3942 |
-| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.031 ns | release_6 | 0cb3942 |
-| Hold and removal, both modes, all corners | slack at least 0 | +0.095 ns hold; removal +0.175 ns | release_6 | 0cb3942 |
-| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | **3.662 ns, over** on 1.1's RTL and tree, the tree in the flow (3.462 ns on nominal wires in release_6); 3.254 ns with wide upper nets, which do not route with the mended RTL | cts_3 base and wide, before the ECO | 4aebb60, 5702efd |
-| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.360 ns at ss, 0.204 at tt, 0.133 at ff | release_6 | 0cb3942 |
-| Clock-pin slew at tt | at most 150 ps | 145.5 ps, no pin over | release_6 | 0cb3942 |
-| Slew | the SDC's 0.75 ns | no pin over at ss, tt or ff; worst 0.674 ns at ss | release_6 | 0cb3942 |
-| Capacitance | Liberty's limits | no pin over | release_6 | 0cb3942 |
-| Static IR drop per rail | at most 3% | 0.486% VDD, 0.458% VSS (121.2 mW) | release_6 | 0cb3942 |
-| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass | release_6 | 0cb3942 |
-| Equivalence and crossings | proved, every crossing listed | pass | release_6 | 0cb3942 |
-| Scan shift through all 8 chains | every flop, every shift | pass: 9,276 flops on 8 chains, 2,848 shifts | release_6, `make scan-shift` | 0cb3942 |
-| No unknown control output after reset | none | pass | release_6, `make four-state` | 0cb3942 |
-| No withdrawn 512x32 shape | none | none | release_6, `make check-withdrawn-final` | 0cb3942 |
+| Target | Limit | Measured (release_8) |
+|---|---|---|
+| Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 |
+| Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 |
+| Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 |
+| Bench on RTL, synthesized and final netlists | pass | pass: 12 runs on the RTL, gatesim 24 of 24 |
+| RTL coverage | 90% lines and branches | 99.4% lines (1,419 of 1,428), 98.5% branches (728 of 739) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) |
+| Cells | about 35,000 (ceiling 70,000) | 30,833 synthesized |
+| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.411 ns (input `txp_data_valid`) |
+| Hold and removal, both modes, all corners | slack at least 0 | +0.072 ns hold at ff; removal +0.171 ns at ff |
+| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | **3.911 ns, over** (2.252 ns at tt, 1.511 ns at ff) |
+| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.411 ns at ss, 0.225 at tt, 0.136 at ff |
+| Clock-pin slew at tt | at most 150 ps | 128.3 ps, no pin over |
+| Slew | the SDC's 0.75 ns | **2 pins over at ss**: `core_clk_level_4_2/A` 0.935 ns, `core_clk_level_4_1/A` 0.785 ns |
+| Capacitance | Liberty's limits | no pin over |
+| Static IR drop per rail | at most 3% | 0.484% VDD, 0.459% VSS (121.2 mW) |
+| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass |
+| Equivalence and crossings | proved, every crossing listed | pass (RTL comparison: 27 of 28,834 points on 20,000 random cycles, the rest proved) |
+| Scan shift through all 8 chains | every flop, every shift | pass: 9,337 flops on 8 chains, 2,868 shifts (`make scan-shift`) |
+| No unknown control output after reset | none | pass (`make four-state`) |
+| No withdrawn 512x32 shape | none | none (`make check-withdrawn-final`) |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
 and no own flat-timing script is needed. SRAM timing rests on the kit's typical-only Liberty
@@ -86,31 +86,30 @@ Closed:
   own-AL_PA and read rules), integration notes (`doc/integration.rst`) and protocol models
   (`make model`).
 - RTL of every unit with the six mends, the reference model and the top-level testbench
-  (`doc/testbench.rst`), with a case for each mend that failed on release 1.1's RTL; bench,
-  coverage and mutants pass on the RTL (function_7).
-- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement with
-  the scan enable and reset trees built from the placed loads and the read data registers at
-  their SRAM pins, the project's own clock trees, routing, antenna repair, fill and GDS, all as
-  signed off on release 1.1's RTL in run release_6.
-- The insertion delay is read with the kit's RC rules of each corner, the via resistances are
-  written once (`flow/scripts/via_resistance.tcl`) and the hand-off SPEF now includes them.
-- CI: 788 s on a clean clone of b16bd8f with an empty `HOME` (5 passed, 0 failed; 702 s at 0527730).
+  (`doc/testbench.rst`), with a case for each mend that failed on release 1.1's RTL.
+- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement,
+  the project's own clock trees, routing, the two-round ECO, fill and GDS, built from a clean
+  clone in release_8, and every check of the sign-off command other than electrical (the two clock pins) and record.
+- The insertion delay is read with the kit's RC rules of each corner, and the hand-off SPEF
+  includes the via resistances (`flow/scripts/via_resistance.tcl`).
+- CI: 944 s on a clean clone of acb7a99 with an empty `HOME` (5 passed, 0 failed).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
-  SPEF, boundary SDCs, pin table), as built for release 1.1.
+  SPEF, boundary SDCs, pin table), built in release_8.
 
 Open:
-- No `make signoff` of the mended RTL has finished, so the block is not signed off at this
-  commit. Run release_7 was stopped in global routing (`runs/release_7.rst`).
-- The core clock insertion delay of release 1.1's tree, which the flow keeps, is 3.662 ns at ss
-  with the maximum RC rules, over the 3.5 ns limit (`signoff/pending`). Wide upper nets bring it
-  to 3.254 ns on release 1.1's layout, but with the mended RTL global routing did not converge
-  with them: 346 extra passes and 545 gcells over in the exchange cache in release_7, 143 passes
-  with 19 wide nets, and 8 overflows with width alone (`runs/cts_3.rst`).
-- `runs/signoff.csv` holds release_6's figures, and `bench_rx_read_cycles` is now 5 where it
-  recorded 4, so the sign-off command's record check fails until `signoff run --record` is run
-  on the new layout (`signoff/pending`).
-- Setup closed with +0.031 ns at ss on release 1.1, so any change that moves the layout must be
-  judged again.
+- The core clock insertion delay is 3.911 ns at ss with the maximum RC rules, over the 3.5 ns
+  limit, after three trees (`runs/cts_3.rst`, `signoff/pending`). Double width and spacing on
+  the 47 upper nets read 3.254 ns on release 1.1's RTL but did not route the mended RTL;
+  narrower rules on both trees did not route; the rule on the register tree's trunk, root net
+  and top nets routed but read 3.944 ns, because the detailed router ran the wide trunk on met2
+  and met1. The rule on the root net and top nets alone, with the trunk at the default, adds
+  up to about 3.49 ns from the measured stages and has not been built.
+- Two core_clk inverter inputs on the register root's net are over the 0.75 ns slew limit at
+  ss (0.935 and 0.785 ns), so the sign-off command's electrical check fails. The root's net
+  spans about 2.5 mm on the mended RTL's placement, and the ECO leaves clock nets alone.
+- The record check was open in release_8, because `runs/signoff.csv` held release_6's layout
+  figures (setup slack, wire length and excepted endpoints moved by more than 2%).
+  `signoff run --record` on release_8's layout then renewed the file.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them; the measured placement is described in `doc/plan.rst`. The
   `ser_` outputs cross 1.7 mm of the band, and the ECO's repeaters carry them.
@@ -121,8 +120,9 @@ Open:
   engine, and a disable during initialization, can leave the loop waiting until the host
   writes CONTROL.init (`doc/plan.rst`, Loop initialization, Limits; review rows V4 and W1).
 - The testbench does not check that a repeated frame follows the engine's own EOF by at least
-  two fill words (a scratch simulation did), and two control mutants survive
-  (`doc/testbench.rst`).
+  two fill words (a scratch simulation did). Three control mutants survive release_8's draw:
+  the two listed in `doc/testbench.rst` and `loop_port`'s own-ARB decode (`rx_word` stuck at 1
+  in `rx_arb_own`), which has no better test yet.
 - The elasticity buffer inserts IDLE, or a copy of the LIP after a LIP, where FC-AL practice
   inserts the current fill word (`doc/design_review.rst`, raised and not changed).
 
@@ -132,7 +132,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-b16bd8f with an empty `HOME` it gave 5 passed, 0 failed in 788 s.
+acb7a99 with an empty `HOME` it gave 5 passed, 0 failed in 944 s.
 
 | Command | What it does |
 |---|---|
