@@ -347,3 +347,12 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router violations
      - insertion at ss with the maximum RC rules 3.944 ns, against 3.917 ns with no wide net (release_8's routed tree)
+   * - release_8
+     - ``release_8.rst``
+     - ``make signoff`` on a clean clone at ea76e16 (the mended RTL, release 1.1's tree), two ECO rounds, GDS; SIGNOFF FAIL (electrical), record open, insertion-delay check failed
+     - +0.411 over all clocks (sign-off; per clock not read)
+     - 0
+     - +0.072
+     - 0
+     - 0 router violations, 0 DRC, LVS pass; 2 clock pins over slew at ss
+     - 550,660 um2 of cells; insertion 3.911 ns at ss with the maximum RC rules
