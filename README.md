@@ -16,13 +16,14 @@ table and the login context).
 found after release 1.1: loop initialization restarts on a LIP from another port, a committed
 frame and an init frame are sent whole, ALPA_MAP loads from a good LISA only, no command is
 sent to the own AL_PA, and every receive-buffer read takes at most 5 cycles. The sign-off
-command gave SIGNOFF FAIL: 27 checks passed, the electrical check failed on two core_clk inverter inputs, and the record check was open, because `runs/signoff.csv` held release_6's layout figures. The core clock insertion delay is 3.911 ns at ss with the kit's maximum
-RC rules, against 3.5 ns, and two core_clk inverter inputs on the register root's net are over
-the 0.75 ns slew limit at ss (0.935 and 0.785 ns). Three trees were tried for the insertion
-delay (`runs/cts_3.rst`), so it is listed as a miss with its cause in `signoff/pending`, and the
-slew miss comes from the same net. Release 1.1 (run release_6) was signed off at the time, but
-its 3.462 ns was read on the platform's nominal wires; with the maximum rules its tree reads
-3.662 ns.
+command gave SIGNOFF FAIL with 27 checks passed. Its electrical check failed because two
+core_clk inverter inputs on the register root's net are over the 0.75 ns slew limit at ss
+(0.935 and 0.785 ns), and its record check was open because `runs/signoff.csv` still held
+release_6's layout figures. The core clock insertion delay is 3.911 ns at ss with the kit's
+maximum RC rules, against 3.5 ns, and the same net sets most of it. Three trees were tried
+(`runs/cts_3.rst`), so the insertion delay is listed as a miss with its cause in
+`signoff/pending`. Release 1.1 (run release_6) was signed off at the time, but its 3.462 ns
+was read on the platform's nominal wires, and with the maximum rules its tree reads 3.662 ns.
 
 The ECO runs in two rounds on the routed database (`flow/scripts/eco*.tcl`,
 `runs/eco_3.rst`). It puts repeaters every 600 um on long nets with one load that the kit's
