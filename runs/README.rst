@@ -6,8 +6,8 @@ Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
 with placement parasitics and ideal clocks until the clock tree is built, and
 from the sign-off command's own extraction for the routed runs. ``signoff.csv``
-holds the figures of release_6's whole sign-off run, written by ``signoff run
---record``, which the command's record check compares against.
+holds the figures of release_8's layout, written by ``signoff run --record``
+on it after the run, which the command's record check compares against.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
 

@@ -115,7 +115,15 @@ The worst setup path is now the input ``txp_data_valid`` to
 ``transmit_buffer.txp_data_ready``, at +0.411 ns. The mutants check drew a
 third surviving control mutant, in ``loop_port``'s own-ARB decode
 (``doc/testbench.rst``). ``signoff run --record`` was then run on the same
-layout and wrote its figures into ``runs/signoff.csv``.
+layout and wrote its 16 figures into ``runs/signoff.csv``. It gave the same
+27 passes and the same electrical failure, and its record check failed only
+because the pending row for the record no longer covered a miss::
+
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row fcal_port:record: remove the row
+          note: 16 figures were written to runs/signoff.csv, not compared
+
+The row was then removed from ``signoff/pending``.
 
 Own checks
 ----------

@@ -110,7 +110,8 @@ Open:
   spans about 2.5 mm on the mended RTL's placement, and the ECO leaves clock nets alone.
 - The record check was open in release_8, because `runs/signoff.csv` held release_6's layout
   figures (setup slack, wire length and excepted endpoints moved by more than 2%).
-  `signoff run --record` on release_8's layout then renewed the file.
+  `signoff run --record` on release_8's layout then renewed the file, and its pending row was
+  removed. No run has yet shown the record check passing against the renewed file.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them; the measured placement is described in `doc/plan.rst`. The
   `ser_` outputs cross 1.7 mm of the band, and the ECO's repeaters carry them.
