@@ -356,3 +356,12 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router violations, 0 DRC, LVS pass; 2 clock pins over slew at ss
      - 550,660 um2 of cells; insertion 3.911 ns at ss with the maximum RC rules
+   * - grt_8b (trial)
+     - ``cts_3.rst``
+     - tree and global route of the release placement with the register root's net and top-level nets wide (4 nets, trunk at the default); stopped in detailed routing
+     - --
+     - --
+     - --
+     - 0 after 20 extra passes
+     - --
+     - --

@@ -218,7 +218,10 @@ y = 745 to 1,083 um), so without the rule the level-4 stage takes 0.898 ns
 and the latest sink is 3.917 ns, against 3.662 ns on release 1.1's RTL. Adding
 the two rows' better stages, the rule on the root net and the top-level nets
 with the trunk left at the default would give about 3.49 ns, which is not
-enough margin to call a fix and was not built.
+enough margin to call a fix. A trial of that rule (4 nets) from the same
+placement converged in global routing after 20 extra passes with no overflow
+(4,547,058 um), and was stopped early in detailed routing, so it has no
+measured figure.
 
 This was the third tree for the slow corner with the maximum RC rules, after
 the rule on all 47 upper nets (routes on release 1.1's RTL only) and the

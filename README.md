@@ -104,7 +104,8 @@ Open:
   narrower rules on both trees did not route; the rule on the register tree's trunk, root net
   and top nets routed but read 3.944 ns, because the detailed router ran the wide trunk on met2
   and met1. The rule on the root net and top nets alone, with the trunk at the default, adds
-  up to about 3.49 ns from the measured stages and has not been built.
+  up to about 3.49 ns from the measured stages. Its trial routed globally with no overflow and
+  was stopped in detailed routing, so it has no measured figure.
 - Two core_clk inverter inputs on the register root's net are over the 0.75 ns slew limit at
   ss (0.935 and 0.785 ns), so the sign-off command's electrical check fails. The root's net
   spans about 2.5 mm on the mended RTL's placement, and the ECO leaves clock nets alone.
