@@ -93,7 +93,7 @@ Closed:
   clone in release_8, and every check of the sign-off command other than electrical (the two clock pins) and record.
 - The insertion delay is read with the kit's RC rules of each corner, and the hand-off SPEF
   includes the via resistances (`flow/scripts/via_resistance.tcl`).
-- CI: 944 s on a clean clone of acb7a99 with an empty `HOME` (5 passed, 0 failed).
+- CI: 969 s on a clean clone of 7547137 with an empty `HOME` (5 passed, 0 failed).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table), built in release_8.
 
@@ -135,7 +135,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-acb7a99 with an empty `HOME` it gave 5 passed, 0 failed in 944 s.
+7547137 with an empty `HOME` it gave 5 passed, 0 failed in 969 s.
 
 | Command | What it does |
 |---|---|
