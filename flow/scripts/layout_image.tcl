@@ -19,8 +19,10 @@ proc y_of {y} {
 }
 
 # Sum the cell area in each bin
+# A picture of routed nets leaves the cells out, since fill covers every row.
+set net_names [expr {[info exists ::env(IMAGE_NETS)] ? $::env(IMAGE_NETS) : ""}]
 set density [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $net_names] ? {} : [$block getInsts]}] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
     set box [$inst getBBox]
@@ -34,11 +36,7 @@ puts $channel "<svg xmlns='http://www.w3.org/2000/svg' width='1200' height='[exp
 puts $channel "<rect width='100%' height='100%' fill='#ffffff' stroke='#000000'/>"
 
 # Cells, darker where denser
-# A picture of routed nets leaves them out, since fill covers every row.
 set full [expr {$bin * $bin * $um * $um}]
-if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
-    set density [dict create]
-}
 dict for {key area} $density {
     lassign [split $key ,] column row
     set share [expr {min(1.0, $area / $full)}]
@@ -81,9 +79,9 @@ if {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION) ne ""} {
 }
 
 # Routed wires of the nets in IMAGE_NETS, coloured by layer
-if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+if {[llength $net_names]} {
     set colors {met1 #e02020 met2 #f08000 met3 #20a020 met4 #2040e0}
-    foreach name $::env(IMAGE_NETS) {
+    foreach name $net_names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             puts "layout_image: FAIL, $name has no routed wire"
