@@ -194,43 +194,45 @@ proc build_tree {prefix} {
         lappend tops $macro_top
     }
 
-    # Port driver, trunk and roots
-    # The port driver is a clkinv_16. With an even count of levels, each tree
-    # has a clkinv_16 root at the centroid of its top items, and the trunk
-    # drives the roots. With an odd count the port driver drives the top items
-    # of both trees through the trunk, unless that net would carry more than
-    # the top limit from the port. Each tree then gets a clkbuf_16 root,
-    # which keeps the polarity.
+    # Port drivers, trunks and roots
+    # Each tree has a clkinv_16 port driver of its own beside the port, so
+    # that the register tree's trunk does not carry the macro tree's branch.
+    # With an even count of levels, each tree has a clkinv_16 root at the
+    # centroid of its top items, and the trunk drives the root. With an odd
+    # count the port driver drives the top items through the trunk, unless
+    # that net would carry more than the top limit from the port. The tree
+    # then gets a clkbuf_16 root, which keeps the polarity.
     global top_limit
-    set port_driver [odb::dbInst_create $block [dict get $masters inverter] "${prefix}_port_driver"]
-    [$port_driver findITerm A] connect $port_net
-    place_at $port_driver [port_location $prefix]
-    dict incr ::tree_cells inverter
-    set root_role inverter
-    if {$levels % 2} {
-        set root_role ""
-        if {[net_load [concat {*}$tops] [port_location $prefix]] > [lindex $top_limit 1]} {
-            set root_role buffer
-        }
-    }
-    set loads {}
+    set suffixes [list "" _macro]
     set index 0
     foreach top $tops {
-        if {$root_role eq ""} {
-            set loads [concat $loads $top]
-        } else {
-            lappend loads [add_driver "${prefix}_root_$index" $root_role $top]
+        set name ${prefix}[lindex $suffixes $index]
+        set root_role inverter
+        if {$levels % 2} {
+            set root_role ""
+            if {[net_load $top [port_location $prefix]] > [lindex $top_limit 1]} {
+                set root_role buffer
+            }
         }
-        puts "clock_tree: $prefix, top net $index of [llength $top] loads, [format %.2f [net_load $top [beside_macros [centroid $top]]]] pF"
+        if {$root_role eq ""} {
+            set loads $top
+        } else {
+            set loads [list [add_driver "${prefix}_root_$index" $root_role $top]]
+        }
+        puts "clock_tree: $name, top net of [llength $top] loads, [format %.2f [net_load $top [beside_macros [centroid $top]]]] pF"
+        set port_driver [odb::dbInst_create $block [dict get $masters inverter] "${name}_port_driver"]
+        [$port_driver findITerm A] connect $port_net
+        place_at $port_driver [port_location $prefix]
+        dict incr ::tree_cells inverter
+        set trunk [odb::dbNet_create $block "${name}_trunk"]
+        $trunk setSigType CLOCK
+        move_loads $loads $trunk
+        [$port_driver findITerm Y] connect $trunk
+        puts "clock_tree: $name, trunk of [llength $loads] loads, [format %.2f [net_load $loads [port_location $prefix]]] pF"
         incr index
     }
-    puts "clock_tree: $prefix, trunk of [llength $loads] loads, [format %.2f [net_load $loads [port_location $prefix]]] pF"
-    set trunk [odb::dbNet_create $block "${prefix}_trunk"]
-    $trunk setSigType CLOCK
-    move_loads $loads $trunk
-    [$port_driver findITerm Y] connect $trunk
     puts "clock_tree: $prefix, [dict get $counts registers] registers, [dict get $counts gates] gates,\
-        [llength $macro_pins] macro pins, $leaf_drivers leaf drivers, $levels levels, [llength $loads] loads on the trunk"
+        [llength $macro_pins] macro pins, $leaf_drivers leaf drivers, $levels levels"
 }
 
 proc port_location {name} {
@@ -265,23 +267,22 @@ puts "clock_tree: added [dict get $::tree_cells buffer] clkbuf_16, [dict get $::
 # Supply pins of the new cells
 global_connect
 
-# Widen the register root's net and the top-level nets of core_clk
-# These nets join the three top-level drivers across the band, up to about
-# 2.4 mm of routed wire. With the default rule the router took more than half
-# of the root's net onto met1 and met2, whose resistance at the slow corner's
-# maximum RC rules put two top-level inputs over the 0.75 ns slew limit
-# (runs/release_8.rst). With the wide rule, global routing kept the root's net
-# on met3 and met4. Double width halves the resistance, and double spacing
-# keeps the coupling of the wider wire down. The trunk keeps the default rule,
-# because the detailed router ran a wide trunk 513 um on met2 and 124 um on
-# met1. The levels below keep it too, since with a wide rule there global
-# routing did not converge in the exchange cache, and the macro tree keeps it
-# because its wide nets pushed an SRAM read-data net into a gcell of no
-# capacity (runs/cts_3.rst).
+# Widen the upper nets of the core_clk register tree
+# The trunk, the root's net and the nets of levels 4, 3 and 2 (five depths of
+# nets below the port driver) join drivers across the band, up to about 2.4 mm of routed wire. With the
+# default rule the router took such nets partly onto met1 and met2 (1.3 mm of
+# the root's 2.4 mm net in release_8, and 0.3 mm of a level-2 net in the
+# density-0.54 trial), whose resistance at the slow corner's maximum RC rules
+# put two top-level inputs over the 0.75 ns slew limit (runs/release_8.rst).
+# Global routing keeps nets with the wide rule on met3 and met4. Double width
+# halves the resistance, and double spacing keeps the coupling of the wider
+# wire down. The macro tree keeps the default rule, because its wide nets
+# pushed an SRAM read-data net into a gcell of no capacity (runs/cts_3.rst).
 create_ndr -name clock_double -width {*2} -spacing {*2}
 set wide_nets {}
 set nets [list [$block findNet core_clk_trunk]]
-for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+set wide_depth 5
+for {set depth 0} {$depth < $wide_depth && [llength $nets]} {incr depth} {
     set below {}
     foreach net $nets {
         set register_loads {}
@@ -293,10 +294,8 @@ for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
             }
         }
         if {![llength $register_loads]} continue
-        if {$depth > 0} {
-            assign_ndr -ndr clock_double -net [$net getName]
-            lappend wide_nets [$net getName]
-        }
+        assign_ndr -ndr clock_double -net [$net getName]
+        lappend wide_nets [$net getName]
         foreach inst $register_loads {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

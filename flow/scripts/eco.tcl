@@ -364,7 +364,14 @@ foreach number $free highest $numbers {
     [$block findInst ANTENNA_$highest] rename ANTENNA_$number
 }
 
-global_route -end_incremental
+# Route the changed nets only
+# Where the new routes overflow a gcell, incremental global routing otherwise
+# removes the wires of other nets through it and routes them again. In the
+# density-0.54 trial it took 40 such nets, the wide core_clk root net and two
+# level-4 nets among them, and their new routes ran 585 um of the root's net on
+# met1; the second round's detailed routing then left those three nets open
+# (DRT-0206). The detailed router clears the few overflowed gcells itself.
+global_route -end_incremental -allow_congestion
 
 # Count the nets left without wires
 # Incremental global routing also removes the wires of nets that it routes

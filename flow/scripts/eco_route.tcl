@@ -30,7 +30,7 @@ if {[file exists $reroute_file]} {
         $iterm connect $net
         puts "eco: $pin had no access point, so [$net getName] is routed again"
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 }
 
 proc route_changes {} {
