@@ -1029,9 +1029,10 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the south mouth of the channel west of the centre
-macro. A clock inverter at the pin drives the trunk up that channel to the
-roots in the band. Each root stands at the centroid of its loads, so the
-trunk ends under the sinks rather than at the band's middle. The farthest
+macro. Two clock inverters at the pin, one for the register tree and one for
+the macro tree, each drive a trunk up that channel to their tree's root in
+the band. Each root stands at the centroid of its loads, so a trunk ends under
+the sinks rather than at the band's middle. The farthest
 sinks are the gated flops at the band's corners and the clk0 pins of the
 corner macros, about 3 mm of Manhattan wire from the pin.
 
@@ -1117,9 +1118,23 @@ pin, each tree gets a clkbuf_16 root instead, which keeps the polarity.
 
 The 20 macro clock pins have a tree of their own. An inverter beside each pin
 or pair of pins drives it, and the macro levels above have the register
-tree's parity. The register tree and the macro tree each have a root, and the
-trunk drives both. The macros are then reached one leaf stage ahead of the
-registers.
+tree's parity. The register tree and the macro tree each have a root and a
+port inverter and trunk of their own, so the register trunk does not carry
+the macro root, 330 um from the register root. The second port inverter adds
+0.038 pF to the port's net, which costs about 0.06 ns there and saves more on
+the shorter register trunk once routed (``runs/cts_4.rst``). The macros are
+reached one leaf stage ahead of the registers.
+
+The register tree's trunk, its root's net and the nets of levels 4, 3 and 2
+(36 nets) are routed with a rule of double width and double spacing. These
+nets join drivers across the band, and with the default rule the router put
+parts of them on met1 and met2, whose resistance at the maximum RC rules
+slows the next edge (1.3 mm of the root's 2.4 mm net in release_8, which put
+two level-4 inputs over the 0.75 ns slew limit). With the wide rule global
+routing keeps them on met3 and met4. The clock layer range that the
+floorplan stores does not do so. The macro tree keeps the default rule,
+because its wide nets pushed an SRAM read-data net into a gcell of no
+capacity (``runs/cts_3.rst``).
 
 The stages below are those of the path to the latest flop of the built tree
 on the final placement (``runs/cts_2.rst``), at the slow corner with the 5%

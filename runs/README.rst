@@ -383,3 +383,12 @@ Dashes are stages the run did not reach.
      - 682; 268; 0 after 21 extra passes
      - 0.54 only, routed in detail: 0 router violations
      - tree at ss with placement estimates 3.170 (0.60), 3.518 (0.57), 3.304 ns (0.54); 0.54 routed, before the ECO: insertion 3.947 ns at ss with the maximum RC rules, worst clock-tree input slew 0.654 ns
+   * - grt_l1 to grt_l3, grt_w5 (trials)
+     - ``cts_4.rst``
+     - tree and global route of the density-0.54 placement: clock layer range set again, wide trunk, wide level-3 nets, and a port driver for each tree with 36 wide nets
+     - --
+     - --
+     - --
+     - 0 after 21; 19; 19; 24 extra passes
+     - --
+     - insertion at ss on the global router's estimate 4.015, 3.855, 3.843 and 3.639 ns
