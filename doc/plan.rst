@@ -1269,7 +1269,10 @@ buffer), and setup and then hold are repaired, hold with a 0.05 ns margin.
 
 Only new, resized and reconnected cells are legalized. The wires of the nets
 that they touch are removed, with those nets' antenna diodes, and only those
-nets and the ones that incremental global routing moves are routed again.
+nets are routed again. Incremental global routing is allowed to leave
+overflow for the detailed router, because otherwise it removes and reroutes
+every net through an overflowed gcell, which in a trial took the wide clock
+root net onto met1 and left it open in the second round (``runs/cts_4.rst``).
 The ECO runs twice, the second time on the first round's routed and extracted
 layout, because the nets that a round changes are timed with no wire in its
 own session. In release_8 the first round left 12 pins over the limit and the
