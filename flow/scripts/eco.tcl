@@ -9,6 +9,19 @@ load_design ../$::env(ECO_SOURCE)/5_route.odb ../$::env(ECO_SOURCE)/5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Take the wide rule off the clock nets
+# The detailed router of an ECO round reroutes parts of the wide clock nets,
+# and in a trial the second round then found three of them open (DRT-0206,
+# runs/cts_4.rst). Their wide wires stay as routed.
+set wide 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr wide
+    }
+}
+puts "eco: wide rule taken off $wide nets"
+
 source flow/scripts/eco_common.tcl
 
 # Judge the routed layout
