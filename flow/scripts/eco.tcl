@@ -9,18 +9,24 @@ load_design ../$::env(ECO_SOURCE)/5_route.odb ../$::env(ECO_SOURCE)/5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Take the wide rule off the clock nets
-# The detailed router of an ECO round reroutes parts of the wide clock nets,
-# and in a trial the second round then found three of them open (DRT-0206,
-# runs/cts_4.rst). Their wide wires stay as routed.
+# Route the wide clock nets again at the default rule
+# The detailed router of an ECO round reroutes parts of the wide nets near its
+# changes. In the density-0.54 trial the pieces it joined to the wide wires
+# left the nets open, which the round's extraction dropped without a word and
+# the next round stopped on (DRT-0206), with the rule kept or taken off
+# (runs/cts_4.rst). Their wires are removed here, so the router routes each
+# of them whole along its global-route guides, which keep it on met3 and met4.
 set wide 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr wide
     }
 }
-puts "eco: wide rule taken off $wide nets"
+puts "eco: $wide wide clock nets to route again at the default rule"
 
 source flow/scripts/eco_common.tcl
 
