@@ -1271,8 +1271,12 @@ Only new, resized and reconnected cells are legalized. The wires of the nets
 that they touch are removed, with those nets' antenna diodes, and only those
 nets are routed again. Incremental global routing is allowed to leave
 overflow for the detailed router, because otherwise it removes and reroutes
-every net through an overflowed gcell, which in a trial took the wide clock
-root net onto met1 and left it open in the second round (``runs/cts_4.rst``).
+every net through an overflowed gcell. The 36 wide clock nets lose their
+wires and their wide rule at the start of each round, and are routed whole
+at the default rule along their global-route guides, on met3 and met4. The
+detailed router otherwise reroutes parts of them near the ECO's changes, and
+in a trial those joined pieces left the nets open for the next round
+(DRT-0206, ``runs/cts_4.rst``).
 The ECO runs twice, the second time on the first round's routed and extracted
 layout, because the nets that a round changes are timed with no wire in its
 own session. In release_8 the first round left 12 pins over the limit and the

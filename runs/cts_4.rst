@@ -57,19 +57,33 @@ show the gain. The flow takes grt_w5's tree (e11ecba).
 The ECO on wide nets
 --------------------
 
-The ECO's two rounds were run on the routed density-0.54 trial to learn the
-record's figures. Round one routed, but its incremental global route took
-40 nets beyond the 259 that the ECO had changed, because the new routes
-overflowed gcells that those nets crossed, and routed them again. The wide
-root net came back with 585 um of met1 and 103 um of met2 (none before), and
-level_4_1 and level_4_2 with 247 and 193 um of met1. Round two then stopped::
+The ECO's two rounds were run on the routed density-0.54 trial. Round one
+routed, but its incremental global route took 40 nets beyond the 259 that
+the ECO had changed, because the new routes overflowed gcells that those
+nets crossed, and its detailed routing rerouted parts of the wide nets. The
+wide root net came back with 585 um of met1 and 103 um of met2 (none
+before), and level_4_1 and level_4_2 with 247 and 193 um of met1. Round two
+then stopped::
 
   Error: core_clk_level_4_0_clock 2 pin not visited #guides = 123
   Error: core_clk_level_4_1_clock 4 pin not visited #guides = 97
   Error: core_clk_root_0_clock 2 pin not visited #guides = 317
   [ERROR DRT-0206] checkConnectivity error.
 
-The ECO's incremental global routes now use ``-allow_congestion``, so only
-the nets that the ECO changed are routed again, and the detailed router
-clears the few overflowed gcells. The same two rounds were run again with
-that change; the result is given below once it is in.
+Three changes were tried on that trial's rounds, each on 3 threads:
+
+- ``-allow_congestion`` on the ECO's incremental global routes, so that only
+  the 259 changed nets lose their wires: round one's detailed routing still
+  took the root net to 604 um of met1, left it without extracted parasitics
+  (its arrival read as no wire at all), and round two stopped again with
+  DRT-0206 on the same three nets. The change stays in the flow, since the
+  40 extra nets were rerouted for nothing.
+- The wide rule taken off before routing, wide wires kept: round one left
+  the root net as it was, but rerouted part of level_4_0, and round two
+  stopped on that net (``1 pin not visited``, DRT-0206).
+- The wires of the wide nets removed and the nets routed whole at the
+  default rule along their global-route guides: round one routed the root
+  net with 1,338 um of met3 and 788 um of met4 and no met1. This is the
+  ECO's rule from 93ef76c.
+
+The figures of the layout that took it are in ``release_10.rst``.
