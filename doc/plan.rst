@@ -1132,7 +1132,9 @@ parts of them on met1 and met2, whose resistance at the maximum RC rules
 slows the next edge (1.3 mm of the root's 2.4 mm net in release_8, which put
 two level-4 inputs over the 0.75 ns slew limit). With the wide rule global
 routing keeps them on met3 and met4. The clock layer range that the
-floorplan stores does not do so. The macro tree keeps the default rule,
+floorplan stores does not do so. The ECO routes these nets again at the
+default width along the same guides (Closure on the routed layout), so the
+final layout keeps their layers but not their width. The macro tree keeps the default rule,
 because its wide nets pushed an SRAM read-data net into a gcell of no
 capacity (``runs/cts_3.rst``).
 
