@@ -2,6 +2,88 @@
 fcal_port releases
 ==================
 
+Release 1.3
+===========
+
+Release 1.3 is the fcal_port block as built in run release_10
+(``runs/release_10.rst``). It is **not signed off**. ``make signoff`` built
+the stages up to detailed routing from a clean clone of e11ecba, and the ECO,
+the final steps, the sign-off command and the own checks ran in the same
+checkout at 93ef76c, whose diff from e11ecba touches only the ECO script and
+documents. The sign-off command gave SIGNOFF FAIL with 26 checks passed: the
+electrical check failed on 44 data-net pins over the 0.75 ns slew limit at
+ss, the rtl check failed on 68 RTL registers that have no named partner in
+the final netlist, and the record check was open because
+``runs/signoff.csv`` holds release_8's figures. Every own check passed, the
+core clock insertion delay among them.
+
+What changed from 1.2
+---------------------
+
+* Loop initialization starts again on a LIP from another port once the LIPs
+  that began it have ended and the LIP finds no sent LIP of the engine still
+  on the loop (the counted-LIP rule, review rows X1 to X5), so a master that
+  receives only its own frames and a port that restarts before any frame of
+  its own no longer stop the loop.
+* Placement runs at density 0.54.
+* The register and macro trees of core_clk each have a port driver and
+  trunk, and the register tree's 36 upper nets are routed with a wide rule on
+  met3 and met4. The insertion delay is 3.497 ns at ss with the maximum RC
+  rules, and no clock-tree pin is over the slew limit.
+* The ECO routes only the nets that it changed and routes the wide clock
+  nets again whole at the default rule (``runs/cts_4.rst``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - release_10
+   * - Line rate, each direction
+     - at most 527 words a frame
+     - 527 and 527
+   * - Receive-buffer read
+     - at most 5 core cycles
+     - 5
+   * - Setup, every mode and clock, ss
+     - at least 0
+     - +0.328 ns
+   * - Hold and removal, every corner
+     - at least 0
+     - +0.120 ns hold at ff
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.49% on the worse rail
+   * - Core clock insertion delay, ss, maximum RC rules
+     - at most 3.5 ns
+     - 3.497 ns (1.985 ns at tt, 1.351 ns at ff)
+   * - Slew and capacitance
+     - Liberty's and the SDC's limits
+     - **44 pins over slew at ss** (worst 1.506 ns), 1 over capacitance; no clock-tree pin
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+
+Known weaknesses
+----------------
+
+* SRAM timing and power rest on the kit's typical-only view and the
+  specification's 6 mW a macro, so every figure that crosses an SRAM is an
+  estimate.
+* The insertion delay is 3 ps inside its limit.
+* Two control mutants and one of the whole design survive the run's draw
+  (``doc/testbench.rst``).
+* The elasticity buffer inserts IDLE where FC-AL practice inserts the
+  current fill word (``doc/design_review.rst``).
+* No port has a timer, so a disable during initialization can leave the
+  loop waiting until the host writes CONTROL.init. A start while LIPs of an
+  earlier LIP phase are still on the loop can miss a restart that reaches the
+  engine only as another port's 12 restart LIPs (``doc/plan.rst``, Limits).
+
 Release 1.2
 ===========
 

@@ -392,3 +392,12 @@ Dashes are stages the run did not reach.
      - 0 after 21; 19; 19; 24 extra passes
      - --
      - insertion at ss on the global router's estimate 4.015, 3.855, 3.843 and 3.639 ns
+   * - release_10
+     - ``release_10.rst``
+     - ``make signoff``: stages to detailed routing from a clean clone of e11ecba, ECO, GDS, sign-off command and own checks at 93ef76c; SIGNOFF FAIL (rtl, electrical), record open; every own check passed
+     - +0.328 over all clocks (sign-off; per clock not read)
+     - 0
+     - +0.120
+     - 0 after 24 extra passes
+     - 0 router violations, 0 DRC, LVS pass; 44 pins over slew at ss, none on a clock tree
+     - 566,411 um2 of cells; insertion 3.497 ns at ss with the maximum RC rules

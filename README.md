@@ -9,44 +9,41 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run release_8): ten SRAMs in two rows, logic in the band between them](runs/release_8/layout.png)
+![fcal_port routed (run release_10): ten SRAMs in two rows, logic in the band between them](runs/release_10/layout.png)
 
-**Status: not signed off.** Release 1.2 (`doc/release.rst`) is the layout of run release_8,
-`make signoff` on a clean clone at ea76e16 (`runs/release_8.rst`). Its RTL mends six faults
-found after release 1.1: loop initialization restarts on a LIP from another port, a committed
-frame and an init frame are sent whole, ALPA_MAP loads from a good LISA only, no command is
-sent to the own AL_PA, and every receive-buffer read takes at most 5 cycles. The sign-off
-command gave SIGNOFF FAIL with 27 checks passed. Its electrical check failed because two
-core_clk inverter inputs on the register root's net are over the 0.75 ns slew limit at ss
-(0.935 and 0.785 ns), and its record check was open because `runs/signoff.csv` still held
-release_6's layout figures. The core clock insertion delay is 3.911 ns at ss with the kit's
-maximum RC rules, against 3.5 ns, and the same net sets most of it. Three trees were tried
-(`runs/cts_3.rst`), so the insertion delay is listed as a miss with its cause in
-`signoff/pending`. Release 1.1 (run release_6) was signed off at the time, but its 3.462 ns
-was read on the platform's nominal wires, and with the maximum rules its tree reads 3.662 ns.
+**Status: not signed off.** Run release_10 (`runs/release_10.rst`) is the single layout of the
+present RTL: the six mends of release 1.2 and the counted-LIP restart rule of loop
+initialization. `make signoff` built it from a clean clone of e11ecba up to detailed routing,
+and the ECO, the final steps, the sign-off command and the own checks ran in the same checkout
+at 93ef76c, whose diff from e11ecba touches only the ECO script and documents. Release 1.3
+(`doc/release.rst`) is that layout. The core clock insertion delay is 3.497 ns at ss with the
+kit's maximum RC rules, inside the 3.5 ns limit, and no clock-tree pin is over the slew limit.
+The sign-off command gave SIGNOFF FAIL with 26 checks passed. Its electrical check failed on
+44 data-net pins over the 0.75 ns slew limit at ss (worst 1.506 ns) that the ECO's second
+round left. Its rtl check failed because 68 registers of the RTL have no partner in the final
+netlist, where synthesis left 64 flops unnamed, while the equivalence check passed on the
+same netlist. Its record check was open because `runs/signoff.csv` holds release_8's layout
+figures. All three stand in `signoff/pending`. Every own check of the run passed.
 
-Since release 1.2 the RTL holds the counted-LIP restart rule of loop initialization (6ee9e25),
-and the flow gives the register root's net and the top-level nets of core_clk a wide rule
-(be039e8), which took the routed insertion delay of release_8's placement from 3.917 to 3.456 ns
-and its worst clock-tree input slew from 0.935 to 0.617 ns (`runs/cts_3.rst`). The single
-layout of that RTL, run release_9, stopped in global routing with 1,018 overflows, because its
-placement at density 0.60 congests the logic band with or without the wide rule
-(`runs/release_9.rst`). No layout of the present RTL has been judged, so the figures below are
-release_8's.
+The clock tree gives the register and macro trees a port driver and trunk each, and routes the
+register tree's trunk, root net and level-4 to level-2 nets (36 nets) with a wide rule, which
+keeps them on met3 and met4 (`runs/cts_4.rst`). Placement runs at density 0.54, since
+release_9's placement at 0.60 overflowed in global routing (`runs/release_9.rst`).
 
 The ECO runs in two rounds on the routed database (`flow/scripts/eco*.tcl`,
-`runs/eco_3.rst`). It puts repeaters every 600 um on long nets with one load that the kit's
-extraction puts over the slew limit, which the flow's estimates read at less than half their
-extracted slew, buffers the drivers that design repair cannot size out of the limit, takes
-a hold delay cell off an input path that misses setup, and routes only what it changed. In
-release_8 it took 156 pins over the slew limit to the two clock pins above, which it does not
-touch. No functional patch or metal-only change exists, so every script of the ECO is part of
-the flow.
+`runs/eco_3.rst`, `runs/cts_4.rst`). It puts repeaters every 600 um on long nets with one
+load that the kit's extraction puts over the slew limit, buffers the drivers that design
+repair cannot size out of the limit, takes a hold delay cell off an input path that misses
+setup, and routes only what it changed, leaving global-route overflow to the detailed router.
+Each round also routes the 36 wide clock nets again, whole, at the default rule along their
+guides, because partial reroutes of wide wires left them open. No functional patch or
+metal-only change exists, so every script of the ECO is part of the flow.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The changes since are the six mends of
-d8c2e66, each with a testbench case that failed on the frozen RTL, and b1f4d70, which takes
-out a clear that no port could see. The outline that 45% starting utilization
+d8c2e66, each with a testbench case that failed on the frozen RTL, b1f4d70, which takes
+out a clear that no port could see, and the counted-LIP restart rule of 6ee9e25, with cases
+that failed on the RTL before it. The outline that 45% starting utilization
 at 1.5:1 gives is fixed with it:
 
 | | Width (um) | Height (um) | Area (um2) |
@@ -56,30 +53,32 @@ at 1.5:1 gives is fixed with it:
 
 ## Targets and results
 
-Every figure comes from run release_8, `make signoff` on a clean clone at ea76e16
-(`runs/release_8.rst`), whose sign-off command run and own checks judged one layout.
+Every figure comes from run release_10 (`runs/release_10.rst`): `make signoff` built the
+stages up to detailed routing from a clean clone of e11ecba, and the ECO, the final steps, the
+sign-off command run and the own checks ran at 93ef76c on that one layout.
 
-| Target | Limit | Measured (release_8) |
+| Target | Limit | Measured (release_10) |
 |---|---|---|
 | Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 |
 | Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 |
 | Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 |
-| Bench on RTL, synthesized and final netlists | pass | pass: 12 runs on the RTL, gatesim 24 of 24 |
-| RTL coverage | 90% lines and branches | 99.4% lines (1,419 of 1,428), 98.5% branches (728 of 739) |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) |
-| Cells | about 35,000 (ceiling 70,000) | 30,833 synthesized |
+| Bench on RTL, synthesized and final netlists | pass | pass: 17 of 17 bench items on the RTL, gatesim 24 of 24 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.7% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20) |
+| Cells | about 35,000 (ceiling 70,000) | 31,879 synthesized |
 | Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 |
-| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.411 ns (input `txp_data_valid`) |
-| Hold and removal, both modes, all corners | slack at least 0 | +0.072 ns hold at ff; removal +0.171 ns at ff |
-| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | **3.911 ns, over** (2.252 ns at tt, 1.511 ns at ff) |
-| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.411 ns at ss, 0.225 at tt, 0.136 at ff |
-| Clock-pin slew at tt | at most 150 ps | 128.3 ps, no pin over |
-| Slew | the SDC's 0.75 ns | **2 pins over at ss**: `core_clk_level_4_2/A` 0.935 ns, `core_clk_level_4_1/A` 0.785 ns |
-| Capacitance | Liberty's limits | no pin over |
-| Static IR drop per rail | at most 3% | 0.484% VDD, 0.459% VSS (121.2 mW) |
-| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 antenna, 0 DRC, LVS pass |
-| Equivalence and crossings | proved, every crossing listed | pass (RTL comparison: 27 of 28,834 points on 20,000 random cycles, the rest proved) |
-| Scan shift through all 8 chains | every flop, every shift | pass: 9,337 flops on 8 chains, 2,868 shifts (`make scan-shift`) |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.328 ns |
+| Hold, both modes, all corners | slack at least 0 | +0.120 ns at ff |
+| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | 3.497 ns (1.985 ns at tt, 1.351 ns at ff) |
+| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.405 ns at ss |
+| Clock-pin slew at tt | at most 150 ps | 127.9 ps, no pin over |
+| Slew | the SDC's 0.75 ns | **44 pins over at ss** (worst `place18426/A` 1.506 ns), 2 at tt; no clock-tree pin |
+| Capacitance | Liberty's limits | **1 pin over at ss**: `load_slew23566/X` 82.06 fF against 81.49 fF |
+| Static IR drop per rail | at most 3% | 0.486% worst rail (7.78 mV, 122.2 mW) |
+| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, antennas pass, 0 DRC, LVS pass |
+| RTL against the final netlist | every register matched | **fail**: 68 RTL registers without a partner, 1,136 next states not matched |
+| Equivalence and crossings | proved, every crossing listed | pass |
+| Scan shift through all 8 chains | every flop, every shift | pass: 9,354 flops on 8 chains, 2,874 shifts (`make scan-shift`) |
 | No unknown control output after reset | none | pass (`make four-state`) |
 | No withdrawn 512x32 shape | none | none (`make check-withdrawn-final`) |
 
@@ -99,33 +98,35 @@ Closed:
   and the top-level testbench (`doc/testbench.rst`), with a case for each mend that failed on
   the RTL before it.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement,
-  the project's own clock trees, routing, the two-round ECO, fill and GDS, built from a clean
-  clone in release_8, and every check of the sign-off command other than electrical (the two clock pins) and record.
-- The insertion delay is read with the kit's RC rules of each corner, and the hand-off SPEF
-  includes the via resistances (`flow/scripts/via_resistance.tcl`).
-- CI: 1,028 s on a clean clone of 9fc5354 with an empty `HOME` (5 passed, 0 failed).
+  the project's own clock trees, routing, the two-round ECO, fill and GDS, built in
+  release_10, and every check of the sign-off command other than rtl, electrical and record.
+- The core clock insertion delay: 3.497 ns at ss with the kit's maximum RC rules in
+  release_10 (1.985 ns at tt, 1.351 ns at ff), read with each corner's own RC rules, and the
+  hand-off SPEF includes the via resistances (`flow/scripts/via_resistance.tcl`).
+- CI: 813 s on a clean clone of 5d426b1 with an empty `HOME` (5 passed, 0 failed).
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
-  SPEF, boundary SDCs, pin table), built in release_8.
+  SPEF, boundary SDCs, pin table), built in release_10.
 
 Open:
-- The single layout of the present RTL has not been built: release_9 stopped in global
-  routing (GRT-0116, 1,018 overflows). A trial at placement density 0.54 converged in global
-  routing with no overflow and routed clean in detail, with the worst clock-tree input slew at
-  0.654 ns but an insertion delay of 3.947 ns at ss with the maximum rules, so the tree needs a
-  further change before `make signoff` is run (`runs/release_9.rst`).
-- The core clock insertion delay is 3.911 ns at ss with the maximum RC rules in release_8,
-  over the 3.5 ns limit, and two core_clk inverter inputs on the register root's net are over
-  the 0.75 ns slew limit at ss there (0.935 and 0.785 ns), so its electrical check fails. The
-  router had taken 1.3 mm of that 2.4 mm net onto met1 and met2. With the wide rule on the root
-  net and top nets, now in the flow, release_8's placement routed at 3.456 ns and 0.617 ns
-  (`runs/cts_3.rst`, trial grt_8b), 44 ps inside the limit on that placement only. On the
-  present RTL the only routed layout, the density-0.54 trial, reads 3.947 ns and 0.654 ns
-  before the ECO, and no layout of it has been through the sign-off command, so the insertion
-  delay stays listed in `signoff/pending`.
-- The record check was open in release_8, because `runs/signoff.csv` held release_6's layout
-  figures (setup slack, wire length and excepted endpoints moved by more than 2%).
-  `signoff run --record` on release_8's layout then renewed the file, and its pending row was
-  removed. No run has yet shown the record check passing against the renewed file.
+- Electrical: 44 pins over the 0.75 ns slew limit at ss in release_10 (worst 1.506 ns on
+  `load_slew23566/X` and `place18426/A`, which also carries 82.06 fF against 81.49 fF), on
+  data nets that the ECO's second round left over the limit while its own repair read 2 pins
+  over. No clock-tree pin is over. A third ECO round or a tighter margin in the second was
+  not tried.
+- The rtl check failed in release_10: 64 flops of the final netlist carry no register name
+  (`_44194_` and others; in the synthesized netlist too), so 68 RTL registers, among them
+  `transmit_framer.command_next` and `command_status`, have no partner, and 1,136 registers
+  whose next states read them, and 5 macro chip selects, were not matched. The equivalence
+  check passed on the same netlist. Why synthesis dropped those names was not found.
+- The record check was open in release_10, because `runs/signoff.csv` holds release_8's layout
+  figures (31,889 synthesized cells against 30,833, and more cell area and wire). The file has
+  not been renewed from release_10's layout.
+- The insertion delay is 3 ps inside its limit, and its margin rests on the wide rule that
+  keeps the tree's upper nets on met3 and met4 until the ECO routes them again at the default
+  width (`runs/cts_4.rst`).
+- The run was not made at one commit from start to end: the stages up to detailed routing
+  were built at e11ecba and the rest at 93ef76c, whose inputs to those stages are the same
+  (`runs/release_10.rst`).
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them; the measured placement is described in `doc/plan.rst`. The
   `ser_` outputs cross 1.7 mm of the band, and the ECO's repeaters carry them.
@@ -139,9 +140,9 @@ Open:
   that time only as another port's 12 restart LIPs is taken as its own, so the loop waits
   until the host writes CONTROL.init (`doc/plan.rst`, Loop initialization, Limits).
 - The testbench does not check that a repeated frame follows the engine's own EOF by at least
-  two fill words (a scratch simulation did). Three control mutants survive release_8's draw:
-  the two listed in `doc/testbench.rst` and `loop_port`'s own-ARB decode (`rx_word` stuck at 1
-  in `rx_arb_own`), which has no better test yet.
+  two fill words (a scratch simulation did). In release_10's draw two control mutants
+  survive, `loop_init`'s buffer write and `rx_buffer_control`'s bank write, and one of the
+  whole design, `exchange_engine`'s login_valid, all three listed in `doc/testbench.rst`.
 - The elasticity buffer inserts IDLE, or a copy of the LIP after a LIP, where FC-AL practice
   inserts the current fill word (`doc/design_review.rst`, raised and not changed).
 
@@ -151,7 +152,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-9fc5354 with an empty `HOME` it gave 5 passed, 0 failed in 1,028 s.
+5d426b1 with an empty `HOME` it gave 5 passed, 0 failed in 813 s.
 
 | Command | What it does |
 |---|---|
