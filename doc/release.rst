@@ -14,7 +14,7 @@ documents. The sign-off command gave SIGNOFF FAIL with 26 checks passed: the
 electrical check failed on 44 data-net pins over the 0.75 ns slew limit at
 ss, the rtl check failed on 68 RTL registers that have no named partner in
 the final netlist, and the record check was open because
-``runs/signoff.csv`` holds release_8's figures. Every own check passed, the
+``runs/signoff.csv`` held release_8's figures. Every own check passed, the
 core clock insertion delay among them.
 
 What changed from 1.2

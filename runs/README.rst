@@ -6,8 +6,10 @@ Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
 with placement parasitics and ideal clocks until the clock tree is built, and
 from the sign-off command's own extraction for the routed runs. ``signoff.csv``
-holds the figures of release_8's layout, written by ``signoff run --record``
-on it after the run, which the command's record check compares against.
+holds the figures that the command's record check compares against: the
+synthesized cells, cell area, wire length and endpoint counts of release_10's
+layout, written by ``signoff run --only ... --record`` on it after the run,
+and release_8's setup, hold and power, which release_10's lie within.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
 

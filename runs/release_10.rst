@@ -121,5 +121,10 @@ Not checked
 -----------
 
 SRAM timing rests on the typical view with a 10% derate, so the setup and
-hold figures that cross an SRAM are estimates. ``signoff run --record`` was
-not run on this layout, and ``signoff run --release`` was not run.
+hold figures that cross an SRAM are estimates. ``signoff run --release`` was
+not run. After the run, ``signoff run --only
+size,design,placement,routing,exceptions,constrained --record`` on this
+layout wrote its synthesized cells (31,879), cell area (566,411 um2), wire
+length (3,996,104 um) and endpoint counts (47,237 timed, 2,550 excepted) into
+``runs/signoff.csv``; setup, hold and power keep release_8's recorded
+figures, which this layout's lie within.
