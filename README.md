@@ -103,7 +103,8 @@ Closed:
 - The core clock insertion delay: 3.497 ns at ss with the kit's maximum RC rules in
   release_10 (1.985 ns at tt, 1.351 ns at ff), read with each corner's own RC rules, and the
   hand-off SPEF includes the via resistances (`flow/scripts/via_resistance.tcl`).
-- CI: 813 s on a clean clone of 5d426b1 with an empty `HOME` (5 passed, 0 failed).
+- CI: 881 s on a clean clone of 50e8bcc with an empty `HOME` (5 passed, 0 failed); the
+  commits after it change only `runs/signoff.csv`, `signoff/pending` and documents.
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table), built in release_10.
 
@@ -155,7 +156,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-5d426b1 with an empty `HOME` it gave 5 passed, 0 failed in 813 s.
+50e8bcc with an empty `HOME` it gave 5 passed, 0 failed in 881 s.
 
 | Command | What it does |
 |---|---|
