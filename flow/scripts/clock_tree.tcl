@@ -269,15 +269,16 @@ global_connect
 
 # Widen the upper nets of the core_clk register tree
 # The trunk, the root's net and the nets of levels 4, 3 and 2 (five depths of
-# nets below the port driver) join drivers across the band, up to about 2.4 mm of routed wire. With the
-# default rule the router took such nets partly onto met1 and met2 (1.3 mm of
-# the root's 2.4 mm net in release_8, and 0.3 mm of a level-2 net in the
-# density-0.54 trial), whose resistance at the slow corner's maximum RC rules
-# put two top-level inputs over the 0.75 ns slew limit (runs/release_8.rst).
-# Global routing keeps nets with the wide rule on met3 and met4. Double width
-# halves the resistance, and double spacing keeps the coupling of the wider
-# wire down. The macro tree keeps the default rule, because its wide nets
-# pushed an SRAM read-data net into a gcell of no capacity (runs/cts_3.rst).
+# nets below the port driver) join drivers across the band, up to about 2.4 mm
+# of routed wire. With the default rule the router took such nets partly onto
+# met1 and met2 (1.3 mm of the root's 2.4 mm net in release_8, and 0.3 mm of a
+# level-2 net in the density-0.54 trial), whose resistance at the slow
+# corner's maximum RC rules put two top-level inputs over the 0.75 ns slew
+# limit (runs/release_8.rst). Global routing keeps nets with the wide rule on
+# met3 and met4. Double width halves the resistance, and double spacing keeps
+# the coupling of the wider wire down. The macro tree keeps the default rule,
+# because its wide nets pushed an SRAM read-data net into a gcell of no
+# capacity (runs/cts_3.rst).
 create_ndr -name clock_double -width {*2} -spacing {*2}
 set wide_nets {}
 set nets [list [$block findNet core_clk_trunk]]

@@ -385,11 +385,9 @@ foreach number $free highest $numbers {
 
 # Route the changed nets only
 # Where the new routes overflow a gcell, incremental global routing otherwise
-# removes the wires of other nets through it and routes them again. In the
-# density-0.54 trial it took 40 such nets, the wide core_clk root net and two
-# level-4 nets among them, and their new routes ran 585 um of the root's net on
-# met1; the second round's detailed routing then left those three nets open
-# (DRT-0206). The detailed router clears the few overflowed gcells itself.
+# removes the wires of other nets through it and routes them again, 40 nets
+# beyond the 259 changed ones in the density-0.54 trial. The detailed router
+# clears the few overflowed gcells itself.
 global_route -end_incremental -allow_congestion
 
 # Count the nets left without wires
