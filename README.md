@@ -104,7 +104,8 @@ Closed:
   release_10 (1.985 ns at tt, 1.351 ns at ff), read with each corner's own RC rules, and the
   hand-off SPEF includes the via resistances (`flow/scripts/via_resistance.tcl`).
 - CI: 881 s on a clean clone of 50e8bcc with an empty `HOME` (5 passed, 0 failed); the
-  commits after it change only `runs/signoff.csv`, `signoff/pending` and documents.
+  commits after it change only `runs/signoff.csv`, `signoff/pending`, documents and comments
+  in the clock tree and ECO scripts, which CI does not run.
 - Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
   SPEF, boundary SDCs, pin table), built in release_10.
 
