@@ -363,22 +363,23 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
 
 1. Every port in INITIALIZING sends LIP(F7,F7), at least 12 of them, and goes
    on until it receives LIP, which shows that the loop is closed. The LIP that
-   started its initialization counts as received. In INITIALIZING,
-   initialization starts again on a write of 1 to CONTROL.init, which sets no
+   started its initialization counts as received. Where a starting run (below)
+   is arriving, the port goes on until that run has ended, so that the port
+   sending the run receives LIPs even where the ports between absorb the first
+   of them. No step of this rule waits a fixed time, so it holds at any round
+   trip of the loop. In INITIALIZING, initialization starts again on a write of 1 to CONTROL.init, which sets no
    IRQ_STATUS bit, and on a LIP from another port, which sets IRQ_STATUS bit 2. A
    received LIP is taken as another port's when two things hold. First, the
    LIPs that began this initialization have ended: since the start (where a
    LIP started it, that LIP counts) the engine has received a LIP and after it
    a word that is neither a LIP, a code violation nor a fill word that the
-   elasticity buffer inserted. A run that goes on for 192 word times after the
-   engine's last LIP of its LIP phase counts as ended too, because the port
-   sending it has not received the engine's LIPs. Second, the LIP is not one
+   elasticity buffer inserted. Second, the LIP is not one
    of the engine's own LIP wave coming back, either its own LIPs round the
    loop or the LIPs of ports that restarted on them. For that the engine
    counts the LIPs it has sent whose wave may still come back:
 
    * Every LIP it sends, its own and those it repeats, adds one, and the
-     count stops at 65,535.
+     count stops at 1,048,575.
    * Every LIP it receives takes one off, never below 0, except the LIPs of
      the starting run. The starting run is the run that contains the LIP
      that started this initialization, or the run arriving at a start while
@@ -390,9 +391,6 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
      engine, which began its own initialization on the first of them. The
      count is set, not only cut, because a copy that a repeating port
      inserted into that run can have taken one of the later LIPs off.
-   * When 192 word times pass without a LIP sent, the count is set to 0,
-     because no wave takes longer than that to come back on a loop whose
-     round trip is within the limit below.
    * A core reset sets it to 0, and a disable leaves it.
 
    A received LIP that finds the count at 0, outside the starting run, is another
@@ -507,12 +505,9 @@ Limits
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
-   * The loop's round trip must be under 192 word times (3.6 us), counted
-     from a LIP that the engine sends on ``ser_data`` to the first LIP that
-     comes back on ``pcs_data`` from it or from the ports that restart on
-     it. On a longer loop the engine can take a returning wave as another
-     port's restart, and ports that all follow step 1 can start again
-     without end.
+   * The LIP count stops at 1,048,575, so the loop's round trip must be
+     under 1,048,575 word times (19.7 ms). FC-AL's default AL_TIME of 15 ms
+     allows a round trip of at most 7.5 ms.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,

@@ -55,8 +55,7 @@ module loop_init
   localparam logic [2:0] CODE_LILP = 3'd7;
   localparam logic [3:0] LIP_WORDS = 4'd12;
   localparam logic [2:0] GAP_WORDS = 3'd6;
-  localparam int LIP_CREDIT_BITS = 16;
-  localparam logic [7:0] LIP_RETURN_WORDS = 8'd192;
+  localparam int LIP_CREDIT_BITS = 20;
   localparam logic [31:0] OS_ARB_F0 = {OS_ARB_HI, ALPA_ARB_FILL, ALPA_ARB_FILL};
 
   typedef enum logic [1:0] {
@@ -133,10 +132,7 @@ module loop_init
   logic        lip_own;
   logic        lip_run_end;
   logic        lip_foreign;
-  logic [7:0]  lip_run_sent;
-  logic [7:0]  lip_quiet;
-  logic        lip_expire;
-  logic        lip_unanswered;
+  logic [LIP_CREDIT_BITS-1:0] lip_run_sent;
   logic        lip_stranger;
   logic        lip_stray;
   logic [LIP_CREDIT_BITS-1:0] lip_credit;
@@ -446,33 +442,19 @@ module loop_init
   // LIPs of the ports that restart on it. A received LIP takes one off, except in the run that
   // started an initialization by LIP, which is the port before's and not an answer. At the end of
   // the LIPs that began the initialization, exactly the LIPs sent since that run began can still
-  // come back, and after LIP_RETURN_WORDS word times without a LIP sent none can.
+  // come back.
   assign lip_own = rx_lip && lip_credit != '0 && !lip_foreign;
   assign lip_run_end = initializing && rx_other && lip_seen && !restart_armed;
-  assign lip_expire = word_step && lip_quiet == LIP_RETURN_WORDS - 8'd1 && !lip_sent;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lip_credit <= '0;
     end else if (lip_run_end) begin
-      lip_credit <= LIP_CREDIT_BITS'(lip_run_sent) + LIP_CREDIT_BITS'(lip_sent);
-    end else if (lip_expire) begin
-      lip_credit <= '0;
+      lip_credit <= lip_run_sent + LIP_CREDIT_BITS'(lip_sent);
     end else if (lip_sent && !lip_own && lip_credit != '1) begin
       lip_credit <= lip_credit + 1'b1;
     end else if (!lip_sent && lip_own) begin
       lip_credit <= lip_credit - 1'b1;
-    end
-  end
-
-  // time since the last LIP sent
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      lip_quiet <= LIP_RETURN_WORDS;
-    end else if (lip_sent) begin
-      lip_quiet <= 8'd0;
-    end else if (word_step && lip_quiet != LIP_RETURN_WORDS) begin
-      lip_quiet <= lip_quiet + 8'd1;
     end
   end
 
@@ -481,29 +463,27 @@ module loop_init
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lip_foreign <= 1'b0;
-      lip_run_sent <= 8'd0;
+      lip_run_sent <= '0;
     end else if (init_start) begin
       lip_foreign <= init_lip || (rx_lip && (lip_credit == '0 || lip_foreign));
-      lip_run_sent <= 8'd0;
+      lip_run_sent <= '0;
     end else begin
       if (lip_run_end) begin
         lip_foreign <= 1'b0;
       end
       if (initializing && rx_lip && !lip_seen) begin
-        lip_run_sent <= 8'(lip_sent);
-      end else if (lip_sent && lip_run_sent != 8'hFF) begin
-        lip_run_sent <= lip_run_sent + 8'd1;
+        lip_run_sent <= LIP_CREDIT_BITS'(lip_sent);
+      end else if (lip_sent && lip_run_sent != '1) begin
+        lip_run_sent <= lip_run_sent + 1'b1;
       end
     end
   end
 
   // Restart on the second LIP in a run that finds no own LIP on the loop, once the LIPs that began
   // this initialization have ended, that is after a LIP and then a word that is neither a LIP, a
-  // code violation nor a fill word that the elasticity buffer inserted. A run that goes on for
-  // LIP_RETURN_WORDS after the LIP phase never received the engine's LIPs, so it restarts too.
-  // Waiting for a second LIP keeps an inserted copy at the end of an own run from restarting.
-  assign lip_unanswered = tx_phase != TX_LIP && lip_quiet == LIP_RETURN_WORDS;
-  assign lip_stranger = initializing && rx_lip && !lip_own && (restart_armed || lip_unanswered);
+  // code violation nor a fill word that the elasticity buffer inserted. Waiting for a second LIP
+  // keeps an inserted copy at the end of an own run from restarting.
+  assign lip_stranger = initializing && rx_lip && !lip_own && restart_armed;
   assign lip_restart = lip_stranger && lip_stray;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -539,7 +519,9 @@ module loop_init
       tx_phase <= TX_LIP;
       gap_count <= GAP_WORDS;
     end else if (initializing) begin
-      if (tx_phase == TX_LIP && init_word_take && lip_count >= LIP_WORDS - 4'd1 && (lip_seen || rx_lip)) begin
+      // A LIP phase started by a run of LIPs goes on until that run ends, so the port that sends
+      // the run receives LIPs even when the ports between absorb the first of them.
+      if (tx_phase == TX_LIP && init_word_take && lip_count >= LIP_WORDS - 4'd1 && (lip_seen || rx_lip) && !lip_foreign) begin
         tx_phase <= TX_FILL;
       end
       if (take_fill && gap_count != GAP_WORDS) begin
