@@ -53,12 +53,17 @@ route: global-route
 	$(LAYOUT_ORFS) route
 
 # Routed-database ECO, then the final steps in flow variant eco
-# The ECO runs twice. Round one (variant eco_1) reads variant base's routed
-# database, and round two (variant eco) reads round one's, to repair what the
-# new routes of round one moved. ORFS's final steps make 6_final from round
-# two's 5_route.odb.
+# The ECO runs up to three rounds. Round one (variant eco_1) reads variant
+# base's routed database, and each later round reads the one before, to repair
+# what the new routes of that round moved. Round three (variant eco) runs only
+# when round two's own extraction still finds a pin over the slew or
+# capacitance limit or a path that misses setup or hold; otherwise round two's
+# database is taken as it is. ORFS's final steps make 6_final from variant
+# eco's 5_route.odb.
 ECO_1_RESULTS = build/flow/results/sky130hd/fcal_port/eco_1
+ECO_2_RESULTS = build/flow/results/sky130hd/fcal_port/eco_2
 ECO_RESULTS = build/flow/results/sky130hd/fcal_port/eco
+ECO_LOGS = build/flow/logs/sky130hd/fcal_port
 
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
@@ -86,8 +91,22 @@ eco_round = \
 $(ECO_1_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_SCRIPTS)
 	$(call eco_round,base,eco_1)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_1_RESULTS)/5_route.odb
-	$(call eco_round,eco_1,eco)
+$(ECO_2_RESULTS)/5_route.odb: $(ECO_1_RESULTS)/5_route.odb
+	$(call eco_round,eco_1,eco_2)
+
+# The last routing attempt's log of round two holds its final judgement.
+$(ECO_RESULTS)/5_route.odb: $(ECO_2_RESULTS)/5_route.odb
+	@judged=$$(ls -v $(ECO_LOGS)/eco_2/5_5_eco_route_*.log | tail -1); \
+	line=$$(grep "^eco: final," $$judged); \
+	test -n "$$line" || { echo "eco: no final judgement in $$judged"; exit 1; }; \
+	echo "$$line"; \
+	if echo "$$line" | grep -Eq "final, 0 pins over slew, 0 over capacitance, setup [0-9.]+ ns, hold [0-9.]+ ns"; then \
+	    echo "eco: round two is clean, so its database is final"; \
+	    mkdir -p $(ECO_RESULTS) && cp $(ECO_2_RESULTS)/5_route.odb $(ECO_2_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \
+	else \
+	    echo "eco: round three repairs what round two left"; \
+	    $(call eco_round,eco_2,eco); \
+	fi
 
 finish: eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
