@@ -21,6 +21,9 @@ review of the counted-LIP restart rule of loop initialization, given only the
 requirements and the plan. Y1 and Y2 are two loops that still stopped under
 that rule, and Y3 to Y5 come from a review of its mend (the starting run, the
 cut, the expiry and the second LIP), given only the requirements and the plan.
+Z1 is a loop longer than that rule's 192-word waits allowed, and Z2 to Z7 come
+from a review of its mend, given only the requirements and the plan, with
+cases run on a scratch model of the rule as the plan states it.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -678,8 +681,9 @@ Findings
        second restarted on it after its wait and sent 12 LIPs, and the engine
        took them as its own. No port finished, at 13 of 16 timings.
      - serious
-     - At the end of the starting run the count is cut to the LIPs sent since
-       that run began, and it empties 192 word times after the last LIP sent.
+     - At the end of the starting run the count is set to the LIPs sent since
+       that run began, and it empties 524,288 word times after the last LIP
+       sent (Z1).
      - ``+test=init``, case 1 of the restart cases
    * - Y2
      - The engine, 33 words of cable and two ports that followed the
@@ -701,8 +705,8 @@ Findings
        restarted on the 13th, the third took the second's 12 as its own, and
        the first's run, the second's starting run, never ended.
      - serious
-     - A starting run that goes on for 192 word times after the engine's LIP
-       phase counts as ended, so the next LIPs of it restart the engine.
+     - A LIP phase that has a starting run goes on until that run ends, so
+       the LIPs of the engine that restarts on the 13th reach the first (Z1).
      - ``+test=init``, restart cases
    * - Y4
      - The engine and two FC-AL ports that start nothing in their wait. The
@@ -718,6 +722,75 @@ Findings
        LIP restarted the engine on its own words.
      - minor
      - The second LIP of a run to find the count at 0 restarts, not the first.
+     - not covered by a case of its own
+   * - Z1
+     - The engine alone, its ``ser_data`` through 347 words of cable back to
+       its ``pcs_data`` (round trip about 363 word times). Its own LIPs were
+       still arriving 192 word times after its last LIP, when the count
+       emptied and the run counted as another port's, so it started again on
+       its own LIPs every 6.9 us without end. Every cable of 200 to 600 words
+       did the same.
+     - serious
+     - Both waits are 524,288 word times (9.87 ms), longer than the 7.5 ms
+       round trip that FC-AL's default AL_TIME allows. A LIP phase that has a
+       starting run goes on until that run ends, so a run that the ports
+       between absorb no longer needs the short wait to be answered.
+     - ``+test=init``, the engine alone on long cables
+   * - Z2
+     - Three engines, 121 words of cable between each. After the first
+       initialization the second and third hold counts of about 363 for LIPs
+       that the port after each absorbed in its starting run. CONTROL.init is
+       written at the first and the third in the LISM phase. The first stops
+       its LIPs on the third's run, the second takes all of them as its own,
+       and the third sends LIPs that no port answers.
+     - serious
+     - Not mended by the count. The 524,288-word waits end the stall: the
+       first counts the third's run as ended and starts again, and the
+       second's count has emptied, so the loop starts again after about
+       10 ms.
+     - not covered by the bench, whose runs are shorter than the wait
+   * - Z3
+     - Two engines, 100 and 12 words of cable. CONTROL.init reaches the
+       second in the word time in which its starting run ends, with its count
+       not at 0, so its LIPs go on without a gap and the first's run never
+       ends.
+     - serious
+     - Not mended by the count. The 524,288-word waits end the stall as in
+       Z2.
+     - not covered by the bench
+   * - Z4
+     - An FC-AL port ahead of an engine that holds a count of about 363
+       absorbed LIPs. Each restart passes the engine only as that port's 12
+       LIPs, so the engine takes 31 of them as its own before it starts
+       again, about 31 AL_TIMEs.
+     - moderate
+     - The count empties 524,288 word times after the engine's last LIP, so
+       the delay is at most about 10 ms.
+     - not covered by the bench
+   * - Z5
+     - The engine alone, 40 words of cable, CONTROL.init written twice within
+       one round trip. The end of the second LIP phase's run sets the count
+       to 0 while the third LIP phase's LIPs are still in the cable, and the
+       engine starts once more on them, then finishes.
+     - moderate
+     - Not mended. The extra start sets IRQ_STATUS bit 2 and the loop
+       finishes. The plan states it.
+     - not covered by the bench
+   * - Z6
+     - The engine alone with two repeating ports that each insert a copy of
+       the last LIP of a run. Its own returning run is two LIPs longer than
+       its count, and the second extra LIP starts it again. With a copy from
+       each on every pass it starts again without end.
+     - moderate
+     - Not mended. One copy in a run starts nothing. The plan states it.
+     - ``+test=init`` covers one repeating port only
+   * - Z7
+     - The plan did not say from when the LIPs are counted that set the count
+       at the end of the LIPs that began an initialization, where that run
+       began before the start.
+     - minor
+     - They are counted from the start where the run began before it, and
+       the plan says so.
      - not covered by a case of its own
 
 Raised and not changed

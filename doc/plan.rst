@@ -366,16 +366,17 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    started its initialization counts as received. Where a starting run (below)
    is arriving, the port goes on until that run has ended, so that the port
    sending the run receives LIPs even where the ports between absorb the first
-   of them. No step of this rule waits a fixed time, so it holds at any round
-   trip of the loop. In INITIALIZING, initialization starts again on a write of 1 to CONTROL.init, which sets no
-   IRQ_STATUS bit, and on a LIP from another port, which sets IRQ_STATUS bit 2. A
-   received LIP is taken as another port's when two things hold. First, the
+   of them. In INITIALIZING, initialization starts again on a write of 1 to
+   CONTROL.init, which sets no IRQ_STATUS bit, and on a LIP from another port,
+   which sets IRQ_STATUS bit 2. A received LIP is taken as another port's when two things hold. First, the
    LIPs that began this initialization have ended: since the start (where a
    LIP started it, that LIP counts) the engine has received a LIP and after it
    a word that is neither a LIP, a code violation nor a fill word that the
-   elasticity buffer inserted. Second, the LIP is not one
-   of the engine's own LIP wave coming back, either its own LIPs round the
-   loop or the LIPs of ports that restarted on them. For that the engine
+   elasticity buffer inserted. A run that goes on for 524,288 word times
+   (9.87 ms) after the engine's last LIP of its LIP phase counts as ended too,
+   because the port sending it has not received the engine's LIPs. Second, the
+   LIP is not one of the engine's own LIP wave coming back, either its own
+   LIPs round the loop or the LIPs of ports that restarted on them. For that the engine
    counts the LIPs it has sent whose wave may still come back:
 
    * Every LIP it sends, its own and those it repeats, adds one, and the
@@ -386,11 +387,14 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
      the count is 0. It belongs to the port before and is not an answer to
      the engine's LIPs.
    * When the LIPs that began this initialization end, the count is set to
-     the number of LIPs sent since that run began. Every LIP sent before it
+     the number of LIPs sent since that run began, or since the start where
+     the run began before it. Every LIP sent before it
      has come back within that run or was absorbed by the port after the
      engine, which began its own initialization on the first of them. The
      count is set, not only cut, because a copy that a repeating port
      inserted into that run can have taken one of the later LIPs off.
+   * When 524,288 word times (9.87 ms) pass without a LIP sent, the count is
+     set to 0, because no wave takes that long to come back on an FC-AL loop.
    * A core reset sets it to 0, and a disable leaves it.
 
    A received LIP that finds the count at 0, outside the starting run, is another
@@ -399,11 +403,13 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    LIP of a run, one more than the engine sent. The LIPs that follow straight
    on after the LIP phase, the end of the run from the port before, therefore
    start nothing. The LIPs of ports that restarted on the engine's own LIPs
-   come back within the count and start nothing either, so ports that all
-   follow this rule do not start again without end. An engine alone on the
-   loop, which receives only what it sent, never starts again on its own
-   words. When a start takes effect, and what it clears, is given in Start
-   timing and What a start clears.
+   come back within the count and start nothing either. An engine alone on
+   the loop, which receives only what it sent, finishes one initialization
+   for each start at any round trip within the limit below. Two CONTROL.init
+   writes within one round trip, or two copies inserted into one returning
+   run, can still start it once more on its own words (*fcal_port design
+   review*, rows Z5 and Z6). When a start takes effect, and what it clears,
+   is given in Start timing and What a start clears.
 2. The port then sends its own LISM frame (port name from PORT_NAME)
    repeatedly and examines the LISM frames it receives. One with a lower port
    name than its own is forwarded, and the port stops sending its own after
@@ -498,20 +504,27 @@ What a start clears
    frames load.
 
 Limits
-   The engine has no initialization timer, so in the cases below the loop
-   does not recover on its own. To recover from them, host software waits
+   The engine has no timer on the steps of an initialization, so in the
+   cases below the loop does not recover on its own. To recover from them, host software waits
    for IRQ_STATUS bit 0 with a timer of its own.
 
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
-   * The LIP count stops at 1,048,575, so the loop's round trip must be
-     under 1,048,575 word times (19.7 ms). FC-AL's default AL_TIME of 15 ms
-     allows a round trip of at most 7.5 ms.
+   * The loop's round trip must be under 524,288 word times (9.87 ms),
+     counted from a LIP that the engine sends on ``ser_data`` to the first
+     LIP that comes back on ``pcs_data`` from it or from the ports that
+     restart on it. FC-AL's default AL_TIME of 15 ms is twice the longest
+     round trip that it allows, 7.5 ms.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,
      which starts one here.
+
+   The two 524,288-word waits of step 1 end the stalls that the LIP count
+   alone leaves, where one port sends LIPs that no port answers. Such a stall
+   lasts about 10 ms before the loop starts again (*fcal_port design
+   review*, rows Z2 to Z4).
 
 
 Buffer-to-buffer credit

@@ -56,6 +56,7 @@ module loop_init
   localparam logic [3:0] LIP_WORDS = 4'd12;
   localparam logic [2:0] GAP_WORDS = 3'd6;
   localparam int LIP_CREDIT_BITS = 20;
+  localparam logic [19:0] LIP_RETURN_WORDS = 20'd524288;
   localparam logic [31:0] OS_ARB_F0 = {OS_ARB_HI, ALPA_ARB_FILL, ALPA_ARB_FILL};
 
   typedef enum logic [1:0] {
@@ -133,6 +134,9 @@ module loop_init
   logic        lip_run_end;
   logic        lip_foreign;
   logic [LIP_CREDIT_BITS-1:0] lip_run_sent;
+  logic [19:0] lip_quiet;
+  logic        lip_expire;
+  logic        lip_unanswered;
   logic        lip_stranger;
   logic        lip_stray;
   logic [LIP_CREDIT_BITS-1:0] lip_credit;
@@ -442,19 +446,34 @@ module loop_init
   // LIPs of the ports that restart on it. A received LIP takes one off, except in the run that
   // started an initialization by LIP, which is the port before's and not an answer. At the end of
   // the LIPs that began the initialization, exactly the LIPs sent since that run began can still
-  // come back.
+  // come back. LIP_RETURN_WORDS (9.87 ms) is longer than the 7.5 ms round trip that FC-AL's
+  // default AL_TIME allows, so after that long without a LIP sent none can.
   assign lip_own = rx_lip && lip_credit != '0 && !lip_foreign;
   assign lip_run_end = initializing && rx_other && lip_seen && !restart_armed;
+  assign lip_expire = word_step && lip_quiet == LIP_RETURN_WORDS - 20'd1 && !lip_sent;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lip_credit <= '0;
     end else if (lip_run_end) begin
       lip_credit <= lip_run_sent + LIP_CREDIT_BITS'(lip_sent);
+    end else if (lip_expire) begin
+      lip_credit <= '0;
     end else if (lip_sent && !lip_own && lip_credit != '1) begin
       lip_credit <= lip_credit + 1'b1;
     end else if (!lip_sent && lip_own) begin
       lip_credit <= lip_credit - 1'b1;
+    end
+  end
+
+  // time since the last LIP sent
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lip_quiet <= LIP_RETURN_WORDS;
+    end else if (lip_sent) begin
+      lip_quiet <= 20'd0;
+    end else if (word_step && lip_quiet != LIP_RETURN_WORDS) begin
+      lip_quiet <= lip_quiet + 20'd1;
     end
   end
 
@@ -481,9 +500,11 @@ module loop_init
 
   // Restart on the second LIP in a run that finds no own LIP on the loop, once the LIPs that began
   // this initialization have ended, that is after a LIP and then a word that is neither a LIP, a
-  // code violation nor a fill word that the elasticity buffer inserted. Waiting for a second LIP
-  // keeps an inserted copy at the end of an own run from restarting.
-  assign lip_stranger = initializing && rx_lip && !lip_own && restart_armed;
+  // code violation nor a fill word that the elasticity buffer inserted. A run that goes on for
+  // LIP_RETURN_WORDS after the LIP phase never received the engine's LIPs, so it restarts too.
+  // Waiting for a second LIP keeps an inserted copy at the end of an own run from restarting.
+  assign lip_unanswered = tx_phase != TX_LIP && lip_quiet == LIP_RETURN_WORDS;
+  assign lip_stranger = initializing && rx_lip && !lip_own && (restart_armed || lip_unanswered);
   assign lip_restart = lip_stranger && lip_stray;
 
   always_ff @(posedge clk or negedge reset_n) begin
