@@ -49,11 +49,11 @@ follows the same rules as the engine:
 
 - loop initialization, as master or by forwarding, with the claims in LIPA,
   LIHA and LISA and its entry in LIRP,
+- a LIP phase of at least 12 LIPs that lasts until a LIP has arrived and,
+  while a starting run is arriving, until that run has ended,
 - a new initialization on a LIP from another port by the LIP count of the
-  plan, with the starting run, the count set at its end, the expiry after 192
-  words without a LIP sent, the end of a starting run that goes on for 192
-  words after the LIP phase and the second LIP at a count of 0, taken after
-  the init frame it is sending,
+  plan, with the starting run, the count set at its end and the second LIP
+  at a count of 0, taken after the init frame it is sending,
 - arbitration with or without the access fairness window,
 - OPEN and OPENED, with R_RDYs for its own free receive buffers and frames
   sent only while it holds credit,
@@ -84,13 +84,14 @@ once. Words can also be injected between frames.
 A model port sends its first LIP in the word that brings the LIP that started
 it, and it counts a LIP in the word in which it passes. The starting run is
 taken as the first run of LIPs received after a start, when a LIP started the
-initialization or when that run arrives with the count at 0, and its end sets
-the count to the LIPs sent since it began. After an initialization that a LIP started,
-the count of a model port therefore stands at exactly 12 until it expires.
-When the first run is still arriving 192 words after the port's last LIP of
-its LIP phase, the port takes it as ended, and its next LIPs count as
-another port's. A LIP of another port restarts the port only when it is the
-second in its run to find the count at 0.
+initialization or when that run arrives with the count at 0. Its LIPs take
+nothing off, the port sends LIP until it has ended, and its end sets the count
+to the LIPs sent since it began. The count stops at 1,048,575, and nothing
+empties it with time. After an initialization that a LIP started, the count
+of a model port therefore holds its whole LIP phase, although the port after
+it absorbed those LIPs, and only received LIPs take it down until the first
+run of its next initialization sets it again. A LIP of another port restarts
+the port only when it is the second in its run to find the count at 0.
 
 Each model port has a restart rule, set per port. The default is the rule of
 the plan. The other two stand for ports that the engine must work with:
@@ -103,18 +104,21 @@ the plan. The other two stand for ports that the engine must work with:
      - What starts the port again in initialization
    * - ``RULE_PLAN``
      - The second LIP of a run to find the count at 0 outside the starting
-       run, once the LIPs that began the initialization have ended or have
-       gone on for 192 words after the LIP phase.
+       run, once the LIPs that began the initialization have ended.
    * - ``RULE_EARLIER``
      - The same arming, but every received LIP takes one off the count.
-       There is no starting run, cut or expiry. A good init frame other than
-       the port's own LISM clears the count, and so does the end of the LIPs
-       that began an initialization that started with the count at 0.
+       There is no starting run and no count set at its end, and the count
+       stops at 65,535. A good init frame other than the port's own LISM
+       clears the count, and so does the end of the LIPs that began an
+       initialization that started with the count at 0.
    * - ``RULE_AL_TIME``
      - Any LIP that arrives after its LIP phase and AL_TIME (``lism_wait``
        fill words). A LIP that arrives during the wait starts nothing, and a
        lower LISM that arrives then is forwarded. This is the FC-AL port
        with its AL_TIME wait.
+
+Only a ``RULE_PLAN`` port lengthens its LIP phase for a starting run. The other
+two end it once 12 LIPs have been sent and a LIP has arrived.
 
 A model port can also start a new initialization as at power-up at a given
 word, and it counts the LIPs, SOFs and starts it has seen, so that a test can
@@ -225,33 +229,40 @@ every run.
        lower port names only. As master it sends each frame after the
        previous one returned. Every init frame it has begun must leave
        whole, whatever the state does meanwhile, so a LIP or a SOF inside it,
-       or a bad CRC, length, code or header, fails the run. The bench
-       keeps two bounds on the engine's LIP count from the LIPs on
-       ``ser_data`` and ``pcs_data``. Both are set at the end of the
-       first run (to the LIPs sent since it began, less or plus 16) and the
-       expiry (160 and 192 words after the last LIP on ``ser_data``). The
-       upper bound takes nothing off in the first run. A LIP on
-       ``pcs_data`` may start the engine again once the first run may have
-       ended, or 160 words have passed since its last LIP after the LIP
-       phase, and the lower bound is within 16 of 0. One such LIP is
-       enough, because the engine's elasticity buffer can insert a second.
-       A restart is required, on ``ser_data`` within 128 words, after 16
-       LIPs in one run that find the upper bound at 0 once the first run
-       has surely ended (four fill words or any other word after a LIP) or
-       192 words have passed since the engine's last LIP after its LIP
-       phase. Between the two a restart is accepted but not required, and a
-       restart outside both fails the run. When the LIP phase that was
-       running ends on ``ser_data`` before a CONTROL write that starts an
-       initialization has been acknowledged, the LIPs after the next init
-       frame are taken as the write's LIP phase, and bit 2 may then be set.
-       A frame begun before the
-       current initialization started, or before its LIP phase ended, is not
-       used. After every start the engine must send LIP within 100 words
-       outside frames. An initialization that starts in a circuit may
-       let one frame of a command leave ahead of the first LIP, checked as a
-       frame of the circuit with its six ordered sets before it. A frame of
-       a command after that LIP fails the run. STATUS, ALPA_MAP and LOOP_MAP
-       match at the end.
+       or a bad CRC, length, code or header, fails the run. A frame begun
+       before the current initialization started, or before its LIP phase
+       ended, is not used. After every start the engine must send LIP within
+       100 words outside frames. An initialization that starts in a circuit
+       may let one frame of a command leave ahead of the first LIP, checked
+       as a frame of the circuit with its six ordered sets before it. A
+       frame of a command after that LIP fails the run. STATUS, ALPA_MAP and
+       LOOP_MAP match at the end.
+   * - Restarts in initialization
+     - The bench keeps two bounds on the engine's LIP count from the LIPs on
+       ``ser_data`` and ``pcs_data``. Every LIP sent raises both, the lower
+       bound up to 1,048,575 and the upper bound up to 16 more. Both are set
+       at the end of the first run, to the LIPs sent since it began less or
+       plus 16, and a core reset sets both to 0. The upper bound takes
+       nothing off in the first run, and the lower bound nothing in the
+       first run after a start by LIP. A LIP on ``pcs_data`` may start the
+       engine again once the first run may have ended and the lower bound is
+       within 16 of 0. One such LIP is enough, because the engine's
+       elasticity buffer can insert a second. A restart is required, on
+       ``ser_data`` within 128 words, after 16 LIPs in one run that find the
+       upper bound at 0 once the first run has surely ended (four fill words
+       or any other word after a LIP). Between the two a restart is accepted
+       but not required, and a restart outside both fails the run. After a
+       start by a LIP, and after a restart on a run that is still arriving
+       and in which two LIPs found the upper bound at 0, the LIP phase must
+       not end on ``ser_data`` while that run still arrives on
+       ``pcs_data``. When the LIP phase that was running ends on
+       ``ser_data`` before a CONTROL write that starts an initialization has
+       been acknowledged, the LIPs after the next init frame are taken as the
+       write's LIP phase, and bit 2 may then be set. While a write that
+       clears CONTROL.enable waits for its acknowledgement, a LIP on
+       ``ser_data`` is not taken as a restart, because the disable can
+       already have taken effect and the engine then repeats the LIPs it
+       receives.
    * - Counters and interrupts
      - COUNT_RX_FRAMES, COUNT_BAD_FRAMES and COUNT_TX_FRAMES match the
        bench's counts, and IRQ_STATUS holds every bit that an event set and no
@@ -271,14 +282,11 @@ checks that the table holds the value of the outcome it saw.
 Runs
 ====
 
-Run times are the wall times that Verilator reports for each run in the bench
-check of the sign-off command (``--only design,bench``) on the RTL with this
-bench, with six runs side by side. All twelve passed there and took 13.1 s
-together, before the restart rule runs were added to ``+test=init``. The time
-of ``+test=init`` comes instead from a Verilator build of the bench outside
-the sign-off command, run alone at ``+seed=1``. ``+seed`` sets the seed of the drawn cases of every run
-(default 1). The times vary by a few tenths of a second from run to run with
-the load of the machine.
+Run times are the wall times that Verilator reports for each run, from a
+Verilator build of this bench outside the sign-off command on the present
+RTL, with the twelve runs eight at a time. ``+seed`` sets the seed of the
+drawn cases of every run (default 1), and the times are those of
+``+seed=1``. They vary by up to a few seconds with the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -375,27 +383,31 @@ the load of the machine.
 
        In the third, R0 and R1 (``RULE_PLAN``) sit behind cables of 21, 21
        and 9 words. R0 starts as at power-up, R1 starts on its LIPs and the
-       engine on R1's 12. R0 starts again 0, 60, 120 and 180 words after the
-       engine's first LISM has reached it, R1 starts on the 13th of its LIPs,
-       and its 12 LIPs reach the engine. The engine must start again on them
-       and every port must finish within 60 us.
+       engine on R1's. R0 starts again 0, 60, 120 and 180 words after the
+       engine's first LISM has reached it. R1 starts again once R0's LIPs
+       have taken its count to 0 and sends LIP until R0's run has ended, while
+       the engine's count still holds the LIPs that R0 absorbed. The engine
+       must start again on R1's LIPs and every port must finish within
+       60 us.
 
        Three loops follow from the review of the restart rule. In the first,
        the engine and Y0 and Y1 (``RULE_PLAN``) form a loop with no cable.
        Y0 starts as at power-up, and its host starts it again 30, 60 and 120
-       words after its LIP phase, while the engine and Y1 still count the 12
-       LIPs that the port after each absorbed. The engine takes 12 of Y0's
-       LIPs off, must start again and must finish with every port within
-       60 us. The same loop then runs with the engine as the port that is
-       started twice, by CONTROL.init 30, 60 and 120 words after its LIP
-       phase on ``ser_data``, so that Y0's count hides the engine's LIPs and
-       the engine's run is Y0's endless starting run. In the second, the
-       FC-AL ports P1 and P2 (``RULE_AL_TIME``, AL_TIME 300 words) follow the
-       engine, and P2 starts again as at power-up 60, 100 and 140 words after
-       CONTROL.init, and 100 words after it with 40 words of cable. The
-       engine starts again on P2's LIPs and P1 absorbs its 12 in its wait, so
-       P2's run goes on as the engine's starting run. The engine must start
-       again after it and every port must finish within 100 us. In the
+       words after its LIP phase, while the engine and Y1 still count the
+       LIPs that the port after each absorbed. The engine takes its count
+       off Y0's LIPs, must start again and must finish with every port
+       within 60 us. The same loop then runs with the engine as the port
+       that is started twice, by CONTROL.init 30, 60 and 120 words after its
+       LIP phase on ``ser_data``, so that Y0's count hides the first of the
+       engine's LIPs and the engine sends LIP until Y0 and Y1 have started
+       again on them. In the second, the FC-AL ports P1 and P2
+       (``RULE_AL_TIME``, AL_TIME 300 words) follow the engine, and P2 starts
+       again as at power-up 60, 100 and 140 words after CONTROL.init, and
+       100 words after it with 40 words of cable. The engine starts again on
+       P2's LIPs, and since P2's run is its starting run and P1 absorbs the
+       engine's LIPs in its wait, the engine sends LIP until P1's wait has
+       ended and P1 starts again on them. The engine must start again and
+       every port must finish within 100 us. In the
        third, the engine is alone with a repeater that inserts a copy of the
        last LIP of a run, and 20, 40 or 60 words of cable. CONTROL.init is
        written, and again as the engine's first LISM starts, while the tail
@@ -404,16 +416,45 @@ the load of the machine.
        must not start again on its own words and IRQ_STATUS bit 2 must stay
        clear.
 
+       The long loops follow, from a core reset and with IRQ_ENABLE at 1F.
+       The engine is alone behind 347, 200 and 600 words of cable. It is
+       started by CONTROL.enable, and then by CONTROL.init, written again as
+       its first LISM starts while its own LIPs of the LIP phase before are
+       still coming back. Behind 347 words its first LIP comes back
+       6.77 us after the write of CONTROL.enable and its last 13.65 us after
+       it. The engine must start once for each write, become loop master at
+       AL_PA 01, set IRQ_STATUS bit 0 and leave bit 2 clear, and STATUS must
+       show loop_up.
+
+       The FC-AL ports P1 and P2 (``RULE_AL_TIME``, AL_TIME 450 and 500
+       words, longer than the round trip of about 370 words) then follow the
+       engine behind 150, 100 and 100 words of cable. CONTROL.init starts
+       the loop, then P1 starts it, then P2 with P1 starting again 300 words
+       later, then CONTROL.init with P2 starting again 400 words later, and
+       the same with P1 also starting again 1,500 words later. Every start
+       must finish within 400 us, and the last within 800 us. Two and then
+       three ports on ``RULE_PLAN`` (Q0 to Q2) follow behind 350 words of
+       cable in all. CONTROL.init starts each loop, then a port starts it
+       with another port or CONTROL.init starting again 300 words later,
+       and then CONTROL.init with a port starting again 400 words later.
+       Every start must finish within 400 us.
+
+       In the two hidden-start loops, X and Y (``RULE_PLAN``) follow the engine
+       behind 150 or 30 words of cable, with 20 words between X and Y and 10
+       after Y. CONTROL.init starts the loop. 400 words after the engine's
+       LIP phase CONTROL.init is written again, and Y's host starts Y
+       20 words later. Every port must finish within 60 us. Neither loop
+       does, as given under Open misses.
+
        The last are 16 random runs, each with 2 or 3 ports on ``RULE_PLAN``
-       with random port names and cables of 0 to 60 words before, between and
-       after them, drawn again until they add up to 170 words or less, so
-       that the round trip stays under the plan's 192 words with the loop
-       model's input queue. CONTROL.init starts each run, and one or two restarts
+       with random port names and cables of 0 to 120 words before, between
+       and after them. CONTROL.init starts each run, and one or two restarts
        follow (CONTROL.init or a port's power-up) at random words within
        L = 8 (cable words + ports + 20) + 200. Every port must finish within
-       4 L words. A hung loop is recovered by a reset of the model ports and
-       CONTROL.init, so that the next run starts with every port up.
-     - 5.7
+       4 L words. A hung loop is recovered by disabling the engine,
+       resetting the model ports, emptying the cables and setting
+       CONTROL.enable, so that the next run starts with every port up.
+     - 12.6
    * - ``+test=arbitration``
      - A higher-priority port winning while the engine arbitrates,
        hand-over between destinations with fairness on, with ``pcs_clk``
@@ -426,7 +467,7 @@ the load of the machine.
        the engine has committed to leaves whole ahead of the LIP, the
        partner receives all three frames whole, and at least one of the nine
        LIPs must find a committed frame.
-     - 1.7
+     - 1.1
    * - ``+test=credit``
      - A login entry with every reserved bit set and no R_RDY for 300 word
        times, zero-credit waits with one partner buffer, two R_RDYs 0 to 12
@@ -446,7 +487,7 @@ the load of the machine.
        invalid exchange, an invalid login and a login that names the
        engine's own AL_PA, commands of 33 and 1 payload words, every entry
        read back.
-     - 0.6
+     - 0.7
    * - ``+test=errors``
      - CRC error, code violation, ``pcs_sync`` low, an ordered set inside,
        5 and 520 data words and a foreign D_ID, each between good frames,
@@ -462,7 +503,7 @@ the load of the machine.
        ``ser_ready`` is held low for 3 cycles inside each, and MRKs follow the
        extra words, so that the elasticity buffer inserts no IDLE behind the
        EOF. IRQ_STATUS write-one-to-clear.
-     - 0.3
+     - 0.6
    * - ``+test=repeat_fast``
      - Receive clock 200 ppm fast. The other ports initialize through the
        engine while it does not participate, with ``pcs_clk`` stopped for 30
@@ -475,22 +516,22 @@ the load of the machine.
        the one before, so that the buffer runs empty at another slot phase.
        The engine must send IDLE for the empty buffer and never a word it has
        not received, and each of the six frames must arrive broken.
-     - 1.2
+     - 1.5
    * - ``+test=repeat_slow``
      - As ``repeat_fast`` with the receive clock 200 ppm slow. IDLEs must be
        inserted.
-     - 0.7
+     - 1.2
    * - ``+test=open_slow``
      - As ``workload`` in an open circuit with back-to-back frames both
        ways, 80 frames in and 83 out, and the receive clock 200 ppm slow. No
        frame may be bad and no elastic error may be set.
-     - 2.9
+     - 1.8
    * - ``+test=tables``
      - A register write of an entry swept across a command's fetch and
        across a received frame's update, a 64-bit read with an update between
        its two requests, reads and writes of dirty entries while the cache
        evicts them, a login entry rewritten while commands resolve it.
-     - 0.7
+     - 0.9
    * - ``+test=resets``
      - Random inputs and random reset timing from the start, each reset in
        each of 14 ``reg_clk`` cycles of a register write, then each reset
@@ -505,7 +546,7 @@ the load of the machine.
        low-word read of the neighbouring entry in both windows, every
        interrupt cause with IRQ_ENABLE and ``reg_irq``, register accesses at
        line rate.
-     - 0.9
+     - 0.7
 
 
 Figures
@@ -544,29 +585,46 @@ take 5, because they meet the framer's writes of their own beat.
 Open misses
 ===========
 
-Every run of the bench ends with ``BENCH PASS`` on the present RTL, and
-``+test=init`` passes at every seed from 1 to 8. These runs come from a
-Verilator build outside the sign-off command, with the same options.
+``+test=init`` ends with ``BENCH FAIL`` on the present RTL, because loops of
+ports that follow the plan's rule do not finish. Every other run ends with
+``BENCH PASS``. These results come from the build named under Runs.
 
-While the plan cut the count at the end of the starting run and never raised
-it, ``+test=init`` failed at every seed in the three cases of the engine alone
-with a repeater that inserts a copy after every run::
+Both hidden-start loops fail at ``+seed=1`` to ``+seed=4``::
 
-  CHECK FAIL own LIPs with a copy inserted after every run, 20 words of cable: DUT started again 1 times on its own words
+  CHECK FAIL DUT started again by its host just before another port's LIPs arrive, behind a port with a held count, 150 words of cable: loop not up within 60 us (DUT PHASE_INIT, 83 restarts)
+  CHECK FAIL DUT started again by its host just before another port's LIPs arrive, behind a port with a held count, 30 words of cable: loop not up within 60 us (DUT PHASE_INIT, 84 restarts)
 
-The copy at the end of the run before the second CONTROL.init had taken one
-of the 12 new LIPs off the count, and the copy in their return then met a
-count of 0 on two LIPs. The plan now sets the count to the LIPs sent since the
-starting run began.
+With 150 words of cable the engine's first LIP phase lasts a round trip. X
+starts on the first of those LIPs, and since the engine's run is X's starting
+run, X sends LIP until that run has ended. Y absorbs X's LIPs, because it
+started on the first of them, but X's count is left at 200. The engine's host
+starts it again 400 words after its LIP phase, and Y's host starts Y 20 words
+later. Y's LIPs reach the engine once it has sent its first new LIPs, with its
+count above 0, so they are not a starting run. The engine takes Y's run as its
+first run, ends its LIP phase on it and cannot restart until that run ends. X
+takes the engine's new LIPs off its count and keeps 154, so no LIP reaches Y,
+and Y sends LIP without end (3,188 LIPs in the 60 us). With 30 words of cable
+X holds 80 and keeps 33, and the loop hangs the same way. No check of the
+engine fails in either loop, and the model ports keep to the plan's rule, so
+the fault lies in the rule. It has no step that ends a first run which never
+ends. Any port that started on a LIP holds a count of LIPs that the port after
+it absorbed, so by this reasoning two host starts within a round trip of each
+other can hang a loop of any length. The random runs hang in the same way, in
+run 4 at ``+seed=1`` and in run 5 at ``+seed=4``, and in none at ``+seed=2``
+and ``+seed=3``::
 
-Before the model followed the plan's present rule, ``+test=init`` failed at
-``+seed=1`` in the passed-on restart at 0 and 60 words and in random runs,
-because the model port that took the engine's LIPs for its own wave stayed in
-its starting run without end. The same model fault hung random runs at other
-seeds, and two other failures came from the bench. A random run drew 186
-words of cable at ``+seed=2``, beyond the plan's round trip. An AL_TIME run
-at ``+seed=7`` drew its restart point 9 words before the end of a window that
-was 14 words shorter than the one measured, so the case did not run.
+  CHECK FAIL random run 4, 3 ports (cables 111 68 49 16, restart by R2 at 743 words, by R0 at 887): loop not up within 176 us (DUT PHASE_INIT, 90 restarts)
+
+In the last long FC-AL loop P2 starts again 400 words after CONTROL.init. The
+engine starts again on P2's LIPs, and since P2's run is its starting run it
+sends LIP until P1's AL_TIME has ended and P1, started again on those LIPs,
+has sent LIPs to P2. The engine's count then holds the LIPs of that whole LIP
+phase, which P1 absorbed. When P1 starts again 1,500 words after CONTROL.init, P2 passes the
+restart on as 12 LIPs once in every AL_TIME, and the engine starts again only
+after P2 has started 35 times. The loop finishes after 411.1 us, against
+87.7 us without P1's second start, and the case passes within its 800 us. The
+engine's count costs one AL_TIME for every 12 LIPs, and the count and AL_TIME
+both grow with the round trip, so the time grows with its square.
 
 Mutants
 =======
@@ -705,6 +763,24 @@ and ``+test=arbitration`` fails on "DUT arbitrated before an IDLE came by since
 its last circuit (fairness)" right after the stop and on the order of the
 circuits.
 
+The restart checks and the long loops were seen to fail on
+``loop_init_expiry.patch``, in which the LIP count empties 192 word times
+after the last LIP sent, a starting run ends 192 word times after the LIP
+phase and the LIP phase does not wait for the starting run. ``+test=init``
+then ends with 273 failed checks. The LIP phase check fails first in the
+restart chain on ``RULE_EARLIER`` ports ("DUT ended its LIP phase while the
+run that started the initialization was still arriving"), and the restart
+check fails in the held-count loops with a model port started twice ("DUT
+started initialization again on a LIP that its count takes as its own").
+Alone behind 347 words of cable the engine starts again on its own returning
+LIPs 10.67 us after the write of CONTROL.enable, and then every 6.89 us
+without finishing::
+
+  CHECK FAIL alone, 347 words of cable, CONTROL.enable: loop not up within 400 us (DUT PHASE_INIT, 142 restarts)
+  CHECK FAIL alone, 347 words of cable, CONTROL.enable: DUT started again 59 times on its own words
+
+The other eleven runs have not been run with this patch.
+
 
 Options for debugging
 =====================
@@ -724,7 +800,7 @@ Options for debugging
    * - ``+trace_from_ns=T +trace_to_ns=T``
      - prints every word on ``pcs_data`` and ``ser_data`` in that window
    * - ``+watchdog_us=T``
-     - watchdog time (default 3,000 us, and 5,000 us in ``+test=init``)
+     - watchdog time (default 3,000 us, and 10,000 us in ``+test=init``)
 
 Each kind of failure is printed three times and then only counted. The count
 of the rest is printed before the verdict.
@@ -750,9 +826,17 @@ What the bench leaves out
 - The bench's bounds on the engine's LIP count have no starting run of their
   own. The upper bound takes nothing off in the first run after any start,
   and the lower bound takes nothing off only after a start by LIP. A restart
-  that the plan requires on fewer than 16 LIPs, such as a passed-on restart
-  of 12 LIPs, is checked only by the loops of ``+test=init`` that must
-  finish.
+  that the plan requires on fewer than 16 LIPs, such as the 12 LIPs of an
+  FC-AL port that passes a restart on, is checked only by the loops of
+  ``+test=init`` that must finish.
+- The longer LIP phase for a starting run is checked only after a start by
+  LIP and after a restart on a run in which two LIPs found the upper bound
+  at 0. After a CONTROL write the ports cannot show whether a run arrived at
+  the start with the count at 0, so the LIP phase is not checked then.
+- While a write that clears CONTROL.enable waits for its acknowledgement, a
+  LIP restart is not checked.
+- No run reaches the stop of the LIP count at 1,048,575, since that many LIPs
+  take 19.7 ms.
 - When a CONTROL write is acknowledged after the LIP phase that was running
   has ended on ``ser_data``, a LIP restart in the next init frame cannot be
   told from the write's own LIP phase, and it is taken as the write's.

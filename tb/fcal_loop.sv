@@ -12,9 +12,13 @@ package fcal_loop;
   } port_state_t;
 
   // What starts a port again during its initialization. RULE_EARLIER counts LIPs without the
-  // starting run, the cut or the expiry, and clears the count at good init frames. RULE_AL_TIME
-  // ignores LIPs until lism_wait words after its LIP phase, and then restarts on any LIP.
+  // starting run or the count set at its end, and clears the count at good init frames.
+  // RULE_AL_TIME ignores LIPs until lism_wait words after its LIP phase, and then restarts on
+  // any LIP.
   typedef enum int {RULE_PLAN, RULE_EARLIER, RULE_AL_TIME} restart_rule_t;
+
+  localparam int LIP_COUNT_MAX = 1048575;
+  localparam int LIP_COUNT_MAX_EARLIER = 65535;
 
   // One other port on the loop. It handles one word per word time and returns the word it
   // transmits, so a chain of them stands for the loop segment between ser and pcs.
@@ -80,7 +84,6 @@ package fcal_loop;
     // LIPs of the current run that found the count at 0 after the first run
     int stray_lips;
     int sent_in_run;
-    int quiet_words;
     int al_time_left;
     int starts;
     int lips_received;
@@ -157,6 +160,14 @@ package fcal_loop;
 
     function bit in_init();
       return state inside {ST_INIT_LIP, ST_INIT_LISM, ST_INIT_SLAVE, ST_INIT_MASTER};
+    endfunction
+
+    function int run_count();
+      return sent_in_run < LIP_COUNT_MAX ? sent_in_run : LIP_COUNT_MAX;
+    endfunction
+
+    function bit starting_run_arriving();
+      return restart_rule == RULE_PLAN && first_run == 1 && first_run_exempt;
     endfunction
 
     function bit in_circuit();
@@ -267,7 +278,8 @@ package fcal_loop;
     endfunction
 
     // The first run after a start is the starting run when a LIP started it or when it arrives
-    // with the count at 0. Its LIPs take nothing off, and its end sets the count.
+    // with the count at 0. Its LIPs take nothing off, its end sets the count, and the LIP phase
+    // lasts until it has ended.
     function void plan_rule(kind_t kind);
       bit lip;
       lip = kind == KIND_LIP;
@@ -275,10 +287,6 @@ package fcal_loop;
         sent_in_run = 0;
         stray_lips = 0;
       end
-
-      // End a first run that outlasts the expiry after the LIP phase. The count is 0 by then, and
-      // no LIP has been sent since the run began.
-      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= 192) first_run = 2;
 
       if (lip && !in_init()) begin
         start_init();
@@ -295,7 +303,7 @@ package fcal_loop;
         if (!(first_run == 1 && first_run_exempt) && lip_credit > 0) lip_credit--;
       end else if (in_init() && first_run == 1 && kind != KIND_VIOLATION) begin
         first_run = 2;
-        lip_credit = sent_in_run;
+        lip_credit = run_count();
       end
       if (kind != KIND_VIOLATION) rx_lip_run = lip;
     endfunction
@@ -322,7 +330,7 @@ package fcal_loop;
         first_run_exempt = 1;
       end else begin
         first_run = 2;
-        lip_credit = sent_in_run;
+        lip_credit = run_count();
       end
     endfunction
 
@@ -366,7 +374,7 @@ package fcal_loop;
             out = lip_word;
             lip_sent++;
           end
-          if (lip_seen && lip_sent >= 12) begin
+          if (lip_seen && lip_sent >= 12 && !starting_run_arriving()) begin
             state = ST_INIT_LISM;
             sending_own = 1;
             lism_wait_left = lism_wait;
@@ -383,13 +391,8 @@ package fcal_loop;
       endcase
       out_kind = word_kind(out);
       if (out_kind == KIND_LIP) begin
-        if (lip_credit < 65535) lip_credit++;
+        if (lip_credit < (restart_rule == RULE_EARLIER ? LIP_COUNT_MAX_EARLIER : LIP_COUNT_MAX)) lip_credit++;
         sent_in_run++;
-        quiet_words = 0;
-      end else if (quiet_words < 192) begin
-        quiet_words++;
-        // Empty the count after 192 words without a LIP sent.
-        if (quiet_words == 192 && restart_rule == RULE_PLAN) lip_credit = 0;
       end
       if (out_kind == KIND_SOF) tx_in_frame = 1;
       if (out_kind == KIND_EOF) tx_in_frame = 0;

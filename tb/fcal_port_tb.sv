@@ -234,22 +234,28 @@ module fcal_port_tb;
   bit init_restart_maybe_lip = 0;
   int init_foreign_lips = 0;
   longint init_restart_due = -1;
-  // The DUT's count of LIPs that may still be on the loop lies between these two. The low count
-  // takes every cut and expiry that the DUT may make, the high count only those it must make, and
-  // the high count takes nothing off in the first run after a start.
+  // The DUT's count of LIPs that may still be on the loop lies between these two. The high count
+  // takes nothing off in the first run after a start, and the low count nothing only in the first
+  // run after a start by LIP.
   int lip_credit_low = 0;
   int lip_credit_high = 0;
-  // ser words since the last LIP on ser, and ser LIPs when the current pcs run or the start began
-  int ser_quiet = 0;
+  // ser LIPs when the current pcs run or the start began
   int pcs_run_mark = 0;
   int init_start_mark = 0;
   bit pcs_lip_run = 0;
   bit init_by_lip = 0;
   // LIPs of the current pcs run that must find the DUT's count at 0
   int init_foreign_lips_run = 0;
+  // The LIP phase must last until the pcs run that started the initialization has ended. Runs are
+  // numbered as they begin on pcs, and -1 stands for no starting run known.
+  int pcs_runs = 0;
+  int init_starting_run = -1;
   // A CONTROL write is marked before its access, so the LIP phase that was running can end on ser
   // before the write takes effect, and the new LIPs then follow the init frame being sent.
   bit init_write_open = 0;
+  // A disable takes effect at a frame boundary, which can come before the write is acknowledged,
+  // and the DUT then repeats the LIPs it receives.
+  bit disable_write_open = 0;
   realtime init_write_done = -1.0;
   int init_lip_over_sofs = 0;
   int init_lip_wait = 0;
@@ -670,6 +676,7 @@ module fcal_port_tb;
     init_foreign_lips = 0;
     init_foreign_lips_run = 0;
     init_restart_due = -1;
+    init_starting_run = -1;
     init_lip_wait = 0;
     init_start_mark = ser_lips;
     init_by_lip = why != "CONTROL.init" && why != "CONTROL.enable";
@@ -1004,22 +1011,18 @@ module fcal_port_tb;
   // A LIP within 16 of the low count may start a restart, since the counts move at ser and at pcs
   // some words away from where the DUT counts, and one LIP is enough because the elasticity
   // buffer can insert the second. Sixteen LIPs in one run that find the high count at 0, once the
-  // first run has surely ended or the run has surely gone unanswered for 192 words after the LIP
-  // phase, make a restart certain. It must show on ser within 128 words, which covers an init
-  // frame being sent.
+  // first run has surely ended, make a restart certain. It must show on ser within 128 words,
+  // which covers an init frame being sent.
   function automatic void init_restart_track(kind_t kind);
     bit foreign;
-    bit armed;
-    bit armed_maybe;
     int since;
     if (kind == KIND_LIP && !pcs_lip_run) begin
       pcs_run_mark = ser_lips;
+      pcs_runs++;
       init_foreign_lips_run = 0;
     end
     if (kind != KIND_VIOLATION) pcs_lip_run = kind == KIND_LIP;
-    armed = init_restart_armed || (init_lip_over && ser_quiet >= 192);
-    armed_maybe = init_restart_maybe || (init_lip_over && ser_quiet >= 160);
-    foreign = kind == KIND_LIP && lip_credit_high == 0 && armed;
+    foreign = kind == KIND_LIP && lip_credit_high == 0 && init_restart_armed;
     if (kind == KIND_LIP && lip_credit_low > 0 && !(init_by_lip && !init_restart_maybe)) lip_credit_low--;
     if (kind == KIND_LIP && lip_credit_high > 0 && init_restart_maybe) lip_credit_high--;
     if (init_restart_due >= 0 && pcs_word_count > init_restart_due) begin
@@ -1028,7 +1031,7 @@ module fcal_port_tb;
     end
     if (!dut_enabled || dut_phase != PHASE_INIT) return;
     if (kind == KIND_LIP) begin
-      if (armed_maybe && lip_credit_low <= 16) init_restart_maybe_lip = 1;
+      if (init_restart_maybe && lip_credit_low <= 16) init_restart_maybe_lip = 1;
       if (init_lip_over && foreign) begin
         init_foreign_lips++;
         init_foreign_lips_run++;
@@ -1131,6 +1134,7 @@ module fcal_port_tb;
         start_dut_init("LIP received");
         init_lip_heard = 1;
         init_lip_heard_maybe = 1;
+        init_starting_run = pcs_runs;
       end
       KIND_OPN: if (dut_phase == PHASE_MONITOR && dut_participating && w[15:8] == dut_alpa) open_circuit(0, w[7:0]);
       KIND_CLS: begin
@@ -1253,17 +1257,10 @@ module fcal_port_tb;
     if (rc_active) rc_match(w, kind);
     rc_last_out = w;
     if (kind == KIND_LIP) begin
-      lip_credit_low++;
-      lip_credit_high++;
+      if (lip_credit_low < LIP_COUNT_MAX) lip_credit_low++;
+      if (lip_credit_high < LIP_COUNT_MAX + 16) lip_credit_high++;
       ser_lips++;
-      ser_quiet = 0;
-    end else if (ser_quiet < 1000) begin
-      ser_quiet++;
     end
-
-    // Empty the counts 192 words after the last LIP, the low count some words early.
-    if (ser_quiet == 160) lip_credit_low = 0;
-    if (ser_quiet == 192) lip_credit_high = 0;
 
     // Take LIPs after a LIP phase that ended before the CONTROL write was acknowledged, within one
     // init frame, as the write's LIP phase. Bit 2 may then be set, since a LIP can have started
@@ -1276,8 +1273,12 @@ module fcal_port_tb;
       note("CONTROL write took effect after the LIP phase that was running");
     end
 
-    // Take a LIP after the LIP phase as a restart, and fail one that no received LIP allowed.
-    if (dut_phase == PHASE_INIT && kind == KIND_LIP && init_lip_over) begin
+    // Take a LIP after the LIP phase as a restart, and fail one that no received LIP allowed. A pcs
+    // run that is still arriving with two LIPs that had to find the count at 0 is taken as the
+    // starting run of the restart.
+    if (dut_phase == PHASE_INIT && kind == KIND_LIP && init_lip_over && !disable_write_open) begin
+      bit stray_run;
+      stray_run = pcs_lip_run && init_foreign_lips_run >= 2;
       if (!init_restart_maybe_lip) fail("DUT started initialization again on a LIP that its count takes as its own");
       irq_event(IRQ_LIP);
       start_dut_init("LIP restarts it");
@@ -1285,11 +1286,17 @@ module fcal_port_tb;
       init_lip_heard = 1;
       init_lip_heard_maybe = 1;
       circuit_tail = 0;
+      if (stray_run) init_starting_run = pcs_runs;
     end
+
+    // The DUT sees pcs words after the bench does, so a LIP phase that ends while the bench still
+    // sees the starting run on pcs ended before the DUT could have seen the end of that run.
     if (dut_phase == PHASE_INIT && init_lip_seen && kind != KIND_LIP && !init_lip_over) begin
       init_lip_over = 1;
       init_lip_over_time = $realtime;
       init_lip_over_sofs = own_init_sofs;
+      if (init_starting_run >= 0 && pcs_lip_run && pcs_runs == init_starting_run)
+        fail("DUT ended its LIP phase while the run that started the initialization was still arriving");
     end
     if (kind == KIND_LIP && ser_in_frame) begin
       if (ser_frame_own) fail($sformatf("DUT cut a%s frame it sent with LIP", ser_frame_phase == PHASE_INIT ? "n init" : ""));
@@ -1762,6 +1769,7 @@ module fcal_port_tb;
     r.write = write;
     r.address = address;
     r.wdata = wdata;
+    if (write && address[11:2] == A_CONTROL[11:2] && !wdata[0] && dut_enabled) disable_write_open = 1;
     register_requests.push_back(r);
     while (!r.done) @(posedge reg_clk);
     rdata = r.rdata;
@@ -1838,6 +1846,7 @@ module fcal_port_tb;
 
   // mirror of what the host wrote, and read checks
   function automatic void register_done(register_request r);
+    if (r.write && r.address[11:2] == A_CONTROL[11:2]) disable_write_open = 0;
     if (r.write && !r.aborted) begin
       if (r.address[11:2] == A_CONTROL[11:2]) control_written(r.wdata);
       if (r.address[11:2] == A_PORT_NAME_HIGH[11:2]) dut_name[63:32] = r.wdata;
@@ -2068,6 +2077,9 @@ module fcal_port_tb;
     dut_domain = 16'h0;
     dut_alpa_config = 9'h0;
     dut_rules.previous_valid = 0;
+    lip_credit_low = 0;
+    lip_credit_high = 0;
+    disable_write_open = 0;
     expect_rx_frames = 0;
     expect_tx_frames = 0;
     expect_bad_frames = 0;
@@ -2401,8 +2413,8 @@ module fcal_port_tb;
     int master_restart_words [2] = '{6, 30};
     string bad_lisa [3] = '{"CRC error", "one word short", "code violation in place of the CRC"};
     int mark;
-    // Allow for the restart runs at the end, about 1.5 ms.
-    if (!$test$plusargs("watchdog_us")) watchdog_us = 5000.0;
+    // Allow for the restart runs at the end, about 5 ms, and for loops that hang in them.
+    if (!$test$plusargs("watchdog_us")) watchdog_us = 10000.0;
     one = add_port("port hard 08", 64'h2000_0000_0000_0010, 8'h08);
     two = add_port("port soft", 64'h2000_0000_0000_0020, 8'h00);
     two.hard = 0;
@@ -2545,10 +2557,10 @@ module fcal_port_tb;
     if (dut_master) fail("lower port restarts: DUT master");
     two.restart_words = 8;
 
-    // The DUT sends LIPs until the wave returns through 40 words of cable and receives only the 12
-    // of the port before it, so most of its LIPs were absorbed. The port after the DUT restarts in
-    // its wait, the port before restarts on that and sends 12 LIPs, and the DUT must take them as
-    // another port's, or the port after it never receives a LIP.
+    // The DUT sends LIPs until the wave returns through 40 words of cable, and the port after it
+    // absorbs them. That port restarts in its wait, the port before the DUT restarts on it and
+    // passes it on as a run of LIPs, and the DUT must take them as another port's, or the port
+    // after it never receives a LIP.
     note("phase: three ports and 40 words of cable, a restart that the DUT must pass on");
     one.active = 1;
     one.lism_wait = 300;
@@ -2659,16 +2671,29 @@ module fcal_port_tb;
   endtask
 
   // Reset the model ports of a hung loop and start it from the DUT, so that the next run begins
-  // with every port up. A CONTROL.init alone can hang the same way again.
+  // with every port up. The DUT is disabled and the cables emptied first, because init frames
+  // and LIPs left in the cables can hang the new initialization again.
   task automatic recover_loop(string what);
     bit up;
-    note({what, ": model ports reset and CONTROL.init to recover the loop"});
+    int words;
+    note({what, ": DUT disabled, model ports reset, cables emptied and CONTROL.enable set to recover the loop"});
+    reg_write_word(A_CONTROL, {29'h0, dut_fairness, 2'b00});
+    core_wait(200);
+    words = 0;
     foreach (ports[i]) begin
       ports[i].flush();
       ports[i].lip_credit = 0;
       ports[i].restart_pending = 0;
+      ports[i].cable.delete();
+      words += ports[i].cable_words;
     end
-    write_control({29'h0, dut_fairness, 2'b11});
+    wait_pcs_words(words + 100);
+
+    // Start the repeat checker again, since an emptied cable can tear a frame, whose tail the
+    // DUT then sends as IDLE.
+    rc_start();
+    wait_pcs_words(100);
+    write_control({29'h0, dut_fairness, 2'b01});
     wait_loop_up({what, ", recovery"}, 100000.0, up);
   endtask
 
@@ -2705,6 +2730,18 @@ module fcal_port_tb;
     restart_unanswered();
     while (ports.size() > base) void'(ports.pop_back());
     own_run_with_copy();
+    while (ports.size() > base) void'(ports.pop_back());
+    long_loop_alone();
+    while (ports.size() > base) void'(ports.pop_back());
+    long_loop_al_time();
+    while (ports.size() > base) void'(ports.pop_back());
+    long_loop_plan(2);
+    while (ports.size() > base) void'(ports.pop_back());
+    long_loop_plan(3);
+    while (ports.size() > base) void'(ports.pop_back());
+    held_count_hides_start(150);
+    while (ports.size() > base) void'(ports.pop_back());
+    held_count_hides_start(30);
     while (ports.size() > base) void'(ports.pop_back());
     random_restarts();
     while (ports.size() > base) void'(ports.pop_back());
@@ -2878,9 +2915,10 @@ module fcal_port_tb;
     wait_pcs_words(80);
   endtask
 
-  // R0 starts as at power-up and the DUT starts on the 12 LIPs that R1 sends when it starts on
-  // R0's. R0 starts again as the DUT's first LISM reaches it, or some words later, and R1 passes
-  // that restart on as 12 LIPs, which reach the DUT within 192 words of its own 12 LIPs.
+  // R0 starts as at power-up and the DUT starts on the LIPs that R1 sends when it starts on R0's.
+  // R0 starts again as the DUT's first LISM reaches it, or some words later, and R1 passes that
+  // restart on as a run of LIPs, which the DUT must take as another port's although its count
+  // still holds the LIPs that R0 absorbed.
   task automatic restart_passed_on();
     loop_port cables [3];
     loop_port first;
@@ -2891,7 +2929,7 @@ module fcal_port_tb;
     int restarts;
     bit up;
     string what;
-    note("phase: a restart passed on as 12 LIPs reaches the DUT soon after its own LIP phase");
+    note("phase: a restart passed on as a run of LIPs reaches the DUT soon after its own LIP phase");
     foreach (cables[i]) begin
       cables[i] = add_port($sformatf("cable %0d", i), 64'h0, 8'h00);
       cables[i].active = 0;
@@ -2924,7 +2962,7 @@ module fcal_port_tb;
       restarts = init_restarts;
       first.start_init();
       wait_loop_up(what, 60000.0, up);
-      if (up && init_restarts == restarts) fail({what, ": DUT did not start again on R1's 12 LIPs"});
+      if (up && init_restarts == restarts) fail({what, ": DUT did not start again on R1's LIPs"});
       note($sformatf("%s: DUT started again %0d times, loop %0s", what, init_restarts - restarts, up ? "up" : "hung"));
       expect_lip_interrupt(what);
       if (!up) recover_loop(what);
@@ -2936,10 +2974,10 @@ module fcal_port_tb;
   endtask
 
   // Three ports on the plan's rule with no cable. Right after a cold start the second and third
-  // ports still count the 12 LIPs that the port after each absorbed, and the first port's host
-  // starts it again. The second port takes 12 of the first's LIPs off its count, starts again on
-  // the next and sends 12 LIPs, which the third takes for its own wave. The first port's run then
-  // goes on as the second's starting run until 192 words after the second's LIP phase.
+  // ports still count the LIPs that the port after each absorbed, and the first port's host
+  // starts it again. The second port takes its count off the first's LIPs, starts again on the
+  // next, and goes on sending LIPs while the first's run arrives, so the third port also empties
+  // its count and starts again.
   task automatic restart_held_count(bit dut_first);
     loop_port second;
     loop_port third;
@@ -2999,9 +3037,8 @@ module fcal_port_tb;
 
   // Two FC-AL ports that start nothing in their AL_TIME wait. P2 starts again as at power-up
   // about 100 words after CONTROL.init, while the DUT's count still holds LIPs that P1 absorbed.
-  // The DUT starts again on P2's LIPs and sends 12, which P1 absorbs in its wait, and P2's run
-  // goes on as the DUT's starting run. It counts as ended 192 words after the DUT's LIP phase,
-  // and its next LIPs must start the DUT again.
+  // The DUT starts again on P2's LIPs, and P2's run is its starting run, so it sends LIPs until
+  // P1's wait has ended and P1 starts again on them.
   task automatic restart_unanswered();
     loop_port cable;
     loop_port first;
@@ -3092,7 +3129,251 @@ module fcal_port_tb;
     wait_pcs_words(80);
   endtask
 
-  // Loops of 2 or 3 ports on the plan's rule with 0 to 60 words of cable between any two, and
+  // The DUT alone behind a long cable receives its own LIPs for a whole round trip after its LIP
+  // phase, and none of them may start it again. The DUT starts from a core reset, so that it has
+  // no previous AL_PA, and the second CONTROL.init comes as the first LISM starts, while the LIPs
+  // of the LIP phase before are still coming back.
+  task automatic long_loop_alone();
+    loop_port cable;
+    int cables [3] = '{347, 200, 600};
+    string starts [2] = '{"CONTROL.enable", "CONTROL.init as the first LISM starts"};
+    int restarts;
+    int expected;
+    int mark;
+    realtime written;
+    realtime first_back;
+    realtime last_back;
+    bit up;
+    string what;
+    note("phase: DUT alone behind a long cable, from a core reset");
+    check_counters("restart rules before the reset");
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    apply_resets(1, 1, 1, RESET_NS);
+    core_wait(10);
+    configure(64'h1000_0000_0000_0000, 9'h000, 16'h0000, 1);
+
+    foreach (cables[i]) begin
+      // Change the cable with the DUT disabled, so only IDLEs are dropped.
+      reg_write_word(A_CONTROL, {29'h0, dut_fairness, 2'b00});
+      core_wait(200);
+      cable.cable_words = cables[i];
+      wait_pcs_words(cables[i] + 100);
+
+      foreach (starts[j]) begin
+        what = $sformatf("alone, %0d words of cable, %s", cables[i], starts[j]);
+        note(what);
+        reg_write_word(A_IRQ_STATUS, 32'h1F);
+        irq_must = 5'b0;
+        irq_may = 5'b0;
+        restarts = init_restarts;
+        expected = 0;
+
+        // Start, and time the first and the last of the own LIPs that come back.
+        mark = own_init_sofs;
+        written = $realtime;
+        write_control({29'h0, dut_fairness, j == 0 ? 2'b01 : 2'b11});
+        if (j == 1) begin
+          while (own_init_sofs == mark && dut_phase == PHASE_INIT) @(posedge core_clk);
+          write_control({29'h0, dut_fairness, 2'b11});
+          expected = 1;
+        end else begin
+          while (!pcs_lip_run && dut_phase == PHASE_INIT) @(posedge core_clk);
+          first_back = $realtime;
+          while (pcs_lip_run && dut_phase == PHASE_INIT) @(posedge core_clk);
+          last_back = $realtime;
+          note($sformatf("%s: own LIPs back from %.2f us to %.2f us after the write", what, (first_back - written) / 1000.0,
+                         (last_back - written) / 1000.0));
+        end
+        wait_loop_up(what, 400000.0, up);
+        note($sformatf("%s: DUT started %0d times, loop %0s", what, init_restarts - restarts + 1, up ? "up" : "hung"));
+        if (init_restarts != restarts + expected)
+          fail($sformatf("%s: DUT started again %0d times on its own words", what, init_restarts - restarts - expected));
+        if (up && (!dut_master || dut_alpa != 8'h01))
+          fail($sformatf("%s: DUT took %02h, master %0d, expected 01 as master", what, dut_alpa, dut_master));
+        reg_expect(A_IRQ_STATUS, 32'h1, 32'h5, {what, ": IRQ_STATUS init done and no LIP"});
+        reg_expect(A_STATUS, 32'h100, 32'h100, {what, ": STATUS loop_up"});
+        if (!up) recover_loop(what);
+        wait_pcs_words(100);
+      end
+    end
+    cable.cable_words = 0;
+    wait_pcs_words(80);
+  endtask
+
+  // Two FC-AL ports whose AL_TIME is longer than the round trip of about 370 words, so the tail
+  // of a long LIP run reaches them in their wait. Each start, by the DUT's host or by either port,
+  // and each restart during an initialization must finish.
+  task automatic long_loop_al_time();
+    loop_port cable;
+    loop_port first;
+    loop_port second;
+    string starts [4] = '{"P1 starts", "P2 starts, P1 starts again 300 words later",
+                          "CONTROL.init, P2 starts again 400 words later",
+                          "CONTROL.init, P2 starts again 400 words later and P1 1,500 words later"};
+    int restarts;
+    int starts_first;
+    int starts_second;
+    longint begin_word;
+    bit up;
+    string what;
+    note("phase: FC-AL ports with an AL_TIME beyond the round trip, 350 words of cable");
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    first = add_port("P1", 64'h2000_0000_0000_0701, 8'h00);
+    second = add_port("P2", 64'h2000_0000_0000_0702, 8'h00);
+    first.hard = 0;
+    second.hard = 0;
+    first.restart_rule = RULE_AL_TIME;
+    second.restart_rule = RULE_AL_TIME;
+    first.lism_wait = 450;
+    second.lism_wait = 500;
+    cable.cable_words = 150;
+    first.cable_words = 100;
+    second.cable_words = 100;
+    write_control({29'h0, dut_fairness, 2'b11});
+    wait_loop_up("long FC-AL loop, CONTROL.init", 400000.0, up);
+    if (!up) recover_loop("long FC-AL loop");
+
+    foreach (starts[i]) begin
+      what = $sformatf("long FC-AL loop, %s", starts[i]);
+      note(what);
+      wait_pcs_words(400);
+      clear_lip_interrupt();
+      restarts = init_restarts;
+      starts_first = first.starts;
+      starts_second = second.starts;
+      begin_word = pcs_word_count;
+      case (i)
+        0: first.start_init();
+        1: begin
+          second.start_init();
+          first.power_up_at = first.word_count + 300;
+        end
+        default: begin
+          write_control({29'h0, dut_fairness, 2'b11});
+          second.power_up_at = second.word_count + 400;
+          if (i == 3) first.power_up_at = first.word_count + 1500;
+        end
+      endcase
+      // Allow the last case to drain the DUT's count 12 LIPs at a time, one AL_TIME of P2 each.
+      wait_loop_up(what, i == 3 ? 800000.0 : 400000.0, up);
+      note($sformatf("%s: DUT started again %0d times, P1 started %0d times, P2 %0d times, loop %0s in %.1f us", what,
+                     init_restarts - restarts, first.starts - starts_first, second.starts - starts_second,
+                     up ? "up" : "hung", (pcs_word_count - begin_word) * pcs_period / 1000.0));
+      expect_lip_interrupt(what);
+      if (!up) recover_loop(what);
+    end
+    foreach (ports[i]) ports[i].cable_words = 0;
+    first.active = 0;
+    second.active = 0;
+    wait_pcs_words(80);
+  endtask
+
+  // Ports on the plan's rule behind 350 words of cable, started by the DUT's host and by a port,
+  // each time once more during the initialization.
+  task automatic long_loop_plan(int count);
+    loop_port cable;
+    loop_port others [$];
+    string starts [2];
+    int restarts;
+    longint begin_word;
+    bit up;
+    string what;
+    note($sformatf("phase: %0d ports on the plan's rule, 350 words of cable", count));
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    for (int i = 0; i < count; i++) begin
+      others.push_back(add_port($sformatf("Q%0d", i), 64'h2000_0000_0000_0801 + i, 8'h00));
+      others[i].hard = 0;
+      others[i].lism_wait = 1;
+    end
+    cable.cable_words = 350 - 100 * (count - 1);
+    for (int i = 0; i < count - 1; i++) others[i].cable_words = 100;
+    starts[0] = count == 2 ? "Q0 starts, CONTROL.init 300 words later" : "Q1 starts, Q0 starts again 300 words later";
+    starts[1] = count == 2 ? "CONTROL.init, Q1 starts again 400 words later" : "CONTROL.init, Q2 starts again 400 words later";
+    write_control({29'h0, dut_fairness, 2'b11});
+    wait_loop_up($sformatf("long loop of %0d plan ports, CONTROL.init", count), 400000.0, up);
+    if (!up) recover_loop("long loop of plan ports");
+
+    foreach (starts[i]) begin
+      what = $sformatf("long loop of %0d plan ports, %s", count, starts[i]);
+      note(what);
+      wait_pcs_words(400);
+      clear_lip_interrupt();
+      restarts = init_restarts;
+      begin_word = pcs_word_count;
+      if (i == 0) begin
+        others[count - 2].start_init();
+        while (pcs_word_count < begin_word + 300) @(posedge core_clk);
+        if (count == 2) write_control({29'h0, dut_fairness, 2'b11});
+        else others[0].start_init();
+      end else begin
+        write_control({29'h0, dut_fairness, 2'b11});
+        while (pcs_word_count < begin_word + 400) @(posedge core_clk);
+        others[count - 1].start_init();
+      end
+      wait_loop_up(what, 400000.0, up);
+      note($sformatf("%s: DUT started again %0d times, loop %0s in %.1f us", what, init_restarts - restarts,
+                     up ? "up" : "hung", (pcs_word_count - begin_word) * pcs_period / 1000.0));
+      expect_lip_interrupt(what);
+      if (!up) recover_loop(what);
+    end
+    foreach (ports[i]) ports[i].cable_words = 0;
+    foreach (others[i]) others[i].active = 0;
+    wait_pcs_words(80);
+  endtask
+
+  // X after the DUT ends its LIP phase when the DUT's long run has passed, so its count holds the
+  // whole run, which Y absorbed. The DUT's host then starts it again and Y's host starts Y 20 words
+  // later. Y's run reaches the DUT after its first LIP, with its count above 0, so the DUT takes
+  // that run as its first and ends its LIP phase on it, and X takes the DUT's LIPs off its count.
+  // No port passes a LIP on to Y, so Y's run does not end. The loop must still finish.
+  task automatic held_count_hides_start(int cable_words);
+    loop_port cable;
+    loop_port holder;
+    loop_port starter;
+    int restarts;
+    bit up;
+    string what;
+    what = $sformatf("DUT started again by its host just before another port's LIPs arrive, behind a port with a held count, %0d words of cable",
+                     cable_words);
+    note({"phase: ", what});
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    holder = add_port("X", 64'h2000_0000_0000_0901, 8'h00);
+    starter = add_port("Y", 64'h2000_0000_0000_0902, 8'h00);
+    holder.hard = 0;
+    starter.hard = 0;
+    holder.lism_wait = 1;
+    starter.lism_wait = 1;
+    cable.cable_words = cable_words;
+    holder.cable_words = 20;
+    starter.cable_words = 10;
+    wait_pcs_words(200);
+    clear_lip_interrupt();
+    restarts = init_restarts;
+
+    // Start the loop, then the DUT again well after its LIP phase.
+    write_control({29'h0, dut_fairness, 2'b11});
+    while (!init_lip_over && dut_phase == PHASE_INIT) @(posedge core_clk);
+    wait_pcs_words(400);
+    note($sformatf("%s: X holds a count of %0d", what, holder.lip_credit));
+    write_control({29'h0, dut_fairness, 2'b11});
+    wait_pcs_words(20);
+    starter.start_init();
+    wait_loop_up(what, 60000.0, up);
+    note($sformatf("%s: DUT started again %0d times, loop %0s, X count %0d, Y sent %0d LIPs", what, init_restarts - restarts,
+                   up ? "up" : "hung", holder.lip_credit, starter.lip_sent));
+    expect_lip_interrupt(what);
+    if (!up) recover_loop(what);
+    foreach (ports[i]) ports[i].cable_words = 0;
+    holder.active = 0;
+    starter.active = 0;
+    wait_pcs_words(80);
+  endtask
+
+  // Loops of 2 or 3 ports on the plan's rule with 0 to 120 words of cable between any two, and
   // one or two restarts at random points of an initialization that CONTROL.init starts.
   task automatic random_restarts();
     loop_port cables [4];
@@ -3107,7 +3388,7 @@ module fcal_port_tb;
     longint begin_word;
     bit up;
     string what;
-    note("phase: random restarts, 2 or 3 ports on the plan's rule, 0 to 60 words of cable");
+    note("phase: random restarts, 2 or 3 ports on the plan's rule, 0 to 120 words of cable");
     foreach (others[i]) begin
       cables[i] = add_port($sformatf("cable %0d", i), 64'h0, 8'h00);
       cables[i].active = 0;
@@ -3124,15 +3405,11 @@ module fcal_port_tb;
     for (int run = 0; run < 16; run++) begin
       count = $urandom_range(2, 3);
 
-      // Draw the cables again until the round trip is within the plan's 192 words, with 22 words
-      // left for the loop model's input queue.
-      do begin
-        words = 0;
-        foreach (cables[i]) begin
-          cables[i].cable_words = i <= count ? $urandom_range(0, 60) : 0;
-          words += cables[i].cable_words;
-        end
-      end while (words > 170);
+      words = 0;
+      foreach (cables[i]) begin
+        cables[i].cable_words = i <= count ? $urandom_range(0, 120) : 0;
+        words += cables[i].cable_words;
+      end
       foreach (others[i]) begin
         others[i].active = i < count;
         others[i].port_name = {$urandom_range(32'h0800_0000, 32'h1800_0000), $urandom};
