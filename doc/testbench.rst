@@ -86,8 +86,10 @@ it, and it counts a LIP in the word in which it passes. The starting run is
 taken as the first run of LIPs received after a start, when a LIP started the
 initialization or when that run arrives with the count at 0. Its LIPs take
 nothing off, the port sends LIP until it has ended, and its end sets the count
-to the LIPs sent since it began. The count stops at 1,048,575, and nothing
-empties it with time. After an initialization that a LIP started, the count
+to the LIPs sent since it began. The count stops at 1,048,575. It empties
+524,288 word times after the last LIP sent, and a first run that goes on that
+long after the LIP phase counts as ended, as in the plan. No run of the bench
+lasts that long (9.87 ms). After an initialization that a LIP started, the count
 of a model port therefore holds its whole LIP phase, although the port after
 it absorbed those LIPs, and only received LIPs take it down until the first
 run of its next initialization sets it again. A LIP of another port restarts
@@ -606,8 +608,9 @@ takes the engine's new LIPs off its count and keeps 154, so no LIP reaches Y,
 and Y sends LIP without end (3,188 LIPs in the 60 us). With 30 words of cable
 X holds 80 and keeps 33, and the loop hangs the same way. No check of the
 engine fails in either loop, and the model ports keep to the plan's rule, so
-the fault lies in the rule. It has no step that ends a first run which never
-ends. Any port that started on a LIP holds a count of LIPs that the port after
+the fault lies in the rule. Only its 524,288-word waits end a first run which
+never ends, about 10 ms later, beyond the length of any run of the bench
+(*fcal_port design review*, rows Z2 and Z3). Any port that started on a LIP holds a count of LIPs that the port after
 it absorbed, so by this reasoning two host starts within a round trip of each
 other can hang a loop of any length. The random runs hang in the same way, in
 run 4 at ``+seed=1`` and in run 5 at ``+seed=4``, and in none at ``+seed=2``
@@ -836,7 +839,9 @@ What the bench leaves out
 - While a write that clears CONTROL.enable waits for its acknowledgement, a
   LIP restart is not checked.
 - No run reaches the stop of the LIP count at 1,048,575, since that many LIPs
-  take 19.7 ms.
+  take 19.7 ms, nor the plan's 524,288-word waits (9.87 ms), so neither the
+  expiry of the count nor the end of an unanswered first run is exercised
+  on the RTL.
 - When a CONTROL write is acknowledged after the LIP phase that was running
   has ended on ``ser_data``, a LIP restart in the next init frame cannot be
   told from the write's own LIP phase, and it is taken as the write's.

@@ -19,6 +19,8 @@ package fcal_loop;
 
   localparam int LIP_COUNT_MAX = 1048575;
   localparam int LIP_COUNT_MAX_EARLIER = 65535;
+  // word times without a LIP sent after which the plan's count empties and a first run counts as ended
+  localparam int LIP_RETURN_WORDS = 524288;
 
   // One other port on the loop. It handles one word per word time and returns the word it
   // transmits, so a chain of them stands for the loop segment between ser and pcs.
@@ -84,6 +86,7 @@ package fcal_loop;
     // LIPs of the current run that found the count at 0 after the first run
     int stray_lips;
     int sent_in_run;
+    int quiet_words = LIP_RETURN_WORDS;
     int al_time_left;
     int starts;
     int lips_received;
@@ -288,6 +291,9 @@ package fcal_loop;
         stray_lips = 0;
       end
 
+      // End a first run that outlasts the wait after the LIP phase. The count is 0 by then.
+      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= LIP_RETURN_WORDS) first_run = 2;
+
       if (lip && !in_init()) begin
         start_init();
         first_run = 1;
@@ -393,6 +399,11 @@ package fcal_loop;
       if (out_kind == KIND_LIP) begin
         if (lip_credit < (restart_rule == RULE_EARLIER ? LIP_COUNT_MAX_EARLIER : LIP_COUNT_MAX)) lip_credit++;
         sent_in_run++;
+        quiet_words = 0;
+      end else if (quiet_words < LIP_RETURN_WORDS) begin
+        quiet_words++;
+        // Empty the count after LIP_RETURN_WORDS without a LIP sent.
+        if (quiet_words == LIP_RETURN_WORDS && restart_rule == RULE_PLAN) lip_credit = 0;
       end
       if (out_kind == KIND_SOF) tx_in_frame = 1;
       if (out_kind == KIND_EOF) tx_in_frame = 0;

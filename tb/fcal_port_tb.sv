@@ -264,6 +264,8 @@ module fcal_port_tb;
   int circuit_tail_frames = 0;
   int own_init_sofs = 0;
   int ser_lips = 0;
+  // word times on ser_data since the DUT's last LIP, up to the plan's 524,288-word wait
+  int ser_quiet = 524288;
   // good init frames received in initialization other than the DUT's own LISM
   int init_other_frames = 0;
   bit outside_check = 0;
@@ -1260,6 +1262,15 @@ module fcal_port_tb;
       if (lip_credit_low < LIP_COUNT_MAX) lip_credit_low++;
       if (lip_credit_high < LIP_COUNT_MAX + 16) lip_credit_high++;
       ser_lips++;
+      ser_quiet = 0;
+    end else if (ser_quiet < 524288) begin
+      ser_quiet++;
+      // After the wait the count is 0 and a first run after the LIP phase counts as ended.
+      if (ser_quiet == 524288) begin
+        lip_credit_low = 0;
+        lip_credit_high = 0;
+        if (dut_phase == PHASE_INIT && init_lip_over) init_restart_armed = 1;
+      end
     end
 
     // Take LIPs after a LIP phase that ended before the CONTROL write was acknowledged, within one
