@@ -735,7 +735,8 @@ Findings
        round trip that FC-AL's default AL_TIME allows. A LIP phase that has a
        starting run goes on until that run ends, so a run that the ports
        between absorb no longer needs the short wait to be answered.
-     - ``+test=init``, the engine alone on long cables
+     - ``+test=init``, the engine alone behind 200, 347 and 600 words of
+       cable, started by CONTROL.enable and by CONTROL.init
    * - Z2
      - Three engines, 121 words of cable between each. After the first
        initialization the second and third hold counts of about 363 for LIPs
@@ -748,7 +749,8 @@ Findings
        first counts the third's run as ended and starts again, and the
        second's count has emptied, so the loop starts again after about
        10 ms.
-     - not covered by the bench, whose runs are shorter than the wait
+     - ``+test=init``, the two hidden-start loops, which fail, since the
+       bench's runs are shorter than the wait (testbench, Open misses)
    * - Z3
      - Two engines, 100 and 12 words of cable. CONTROL.init reaches the
        second in the word time in which its starting run ends, with its count
@@ -766,7 +768,8 @@ Findings
      - moderate
      - The count empties 524,288 word times after the engine's last LIP, so
        the delay is at most about 10 ms.
-     - not covered by the bench
+     - ``+test=init``, the last long FC-AL loop, which finishes after
+       411 us
    * - Z5
      - The engine alone, 40 words of cable, CONTROL.init written twice within
        one round trip. The end of the second LIP phase's run sets the count
