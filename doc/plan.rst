@@ -372,9 +372,9 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    LIPs that began this initialization have ended: since the start (where a
    LIP started it, that LIP counts) the engine has received a LIP and after it
    a word that is neither a LIP, a code violation nor a fill word that the
-   elasticity buffer inserted. A run that goes on for 524,288 word times
-   (9.87 ms) after the engine's last LIP of its LIP phase counts as ended too,
-   because the port sending it has not received the engine's LIPs. Second, the
+   elasticity buffer inserted. A run that goes on for the return wait (below)
+   after the engine's last LIP of its LIP phase counts as ended too, because
+   the port sending it has not received the engine's LIPs. Second, the
    LIP is not one of the engine's own LIP wave coming back, either its own
    LIPs round the loop or the LIPs of ports that restarted on them. For that the engine
    counts the LIPs it has sent whose wave may still come back:
@@ -393,8 +393,12 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
      engine, which began its own initialization on the first of them. The
      count is set, not only cut, because a copy that a repeating port
      inserted into that run can have taken one of the later LIPs off.
-   * When 524,288 word times (9.87 ms) pass without a LIP sent, the count is
-     set to 0, because no wave takes that long to come back on an FC-AL loop.
+   * When the return wait passes without a LIP sent, the count is set to 0.
+     The return wait is the longest LIP phase that the engine has had since
+     the core reset, in word times, and 192 more, at most 1,048,575. A LIP
+     phase without a starting run lasts until the first LIP comes back, so on
+     its own loop that phase is at least the round trip, and no wave of the
+     engine's takes longer than the wait to come back.
    * A core reset sets it to 0, and a disable leaves it.
 
    A received LIP that finds the count at 0, outside the starting run, is another
@@ -511,19 +515,21 @@ Limits
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
-   * The loop's round trip must be under 524,288 word times (9.87 ms),
-     counted from a LIP that the engine sends on ``ser_data`` to the first
-     LIP that comes back on ``pcs_data`` from it or from the ports that
-     restart on it. FC-AL's default AL_TIME of 15 ms is twice the longest
-     round trip that it allows, 7.5 ms.
+   * The return wait covers the loop's round trip once the engine has had a
+     LIP phase that ended on its own returning wave, as every first
+     initialization on a quiet loop does. Until then, where each LIP phase
+     since the core reset ended early on another port's LIPs, a round trip
+     longer than the longest of them and 192 word times can make the engine
+     take its returning wave as another port's restart. The wait stops at
+     1,048,575 word times (19.7 ms), above the 7.5 ms round trip that FC-AL's
+     default AL_TIME of 15 ms allows.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,
      which starts one here.
 
-   The two 524,288-word waits of step 1 end the stalls that the LIP count
-   alone leaves, where one port sends LIPs that no port answers. Such a stall
-   lasts about 10 ms before the loop starts again (*fcal_port design
+   The return wait of step 1 also ends the stalls that the LIP count alone
+   leaves, where one port sends LIPs that no port answers (*fcal_port design
    review*, rows Z2 to Z4).
 
 

@@ -19,8 +19,9 @@ package fcal_loop;
 
   localparam int LIP_COUNT_MAX = 1048575;
   localparam int LIP_COUNT_MAX_EARLIER = 65535;
-  // word times without a LIP sent after which the plan's count empties and a first run counts as ended
-  localparam int LIP_RETURN_WORDS = 524288;
+  // The plan's count empties, and a first run counts as ended, this many word times past the
+  // longest LIP phase since a reset without a LIP sent.
+  localparam int LIP_MARGIN_WORDS = 192;
 
   // One other port on the loop. It handles one word per word time and returns the word it
   // transmits, so a chain of them stands for the loop segment between ser and pcs.
@@ -86,7 +87,9 @@ package fcal_loop;
     // LIPs of the current run that found the count at 0 after the first run
     int stray_lips;
     int sent_in_run;
-    int quiet_words = LIP_RETURN_WORDS;
+    int quiet_words = 1 << 20;
+    int phase_words;
+    int longest_phase;
     int al_time_left;
     int starts;
     int lips_received;
@@ -182,6 +185,7 @@ package fcal_loop;
       starts++;
       state = ST_INIT_LIP;
       lip_sent = 0;
+      phase_words = 0;
       lip_seen = 0;
       sending_own = 0;
       master_step = 0;
@@ -292,7 +296,7 @@ package fcal_loop;
       end
 
       // End a first run that outlasts the wait after the LIP phase. The count is 0 by then.
-      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= LIP_RETURN_WORDS) first_run = 2;
+      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= longest_phase + LIP_MARGIN_WORDS) first_run = 2;
 
       if (lip && !in_init()) begin
         start_init();
@@ -374,6 +378,8 @@ package fcal_loop;
       case (state)
         ST_REPEAT: out = in;
         ST_INIT_LIP: begin
+          phase_words++;
+          if (phase_words > longest_phase) longest_phase = phase_words;
           if (kind == KIND_LIP) lip_seen = 1;
           if (tx_frame_words.size() > 0) out = tx_frame_words.pop_front();
           else begin
@@ -400,10 +406,10 @@ package fcal_loop;
         if (lip_credit < (restart_rule == RULE_EARLIER ? LIP_COUNT_MAX_EARLIER : LIP_COUNT_MAX)) lip_credit++;
         sent_in_run++;
         quiet_words = 0;
-      end else if (quiet_words < LIP_RETURN_WORDS) begin
+      end else if (quiet_words < 1 << 20) begin
         quiet_words++;
-        // Empty the count after LIP_RETURN_WORDS without a LIP sent.
-        if (quiet_words == LIP_RETURN_WORDS && restart_rule == RULE_PLAN) lip_credit = 0;
+        // Empty the count once the wait has passed without a LIP sent.
+        if (quiet_words == longest_phase + LIP_MARGIN_WORDS && restart_rule == RULE_PLAN) lip_credit = 0;
       end
       if (out_kind == KIND_SOF) tx_in_frame = 1;
       if (out_kind == KIND_EOF) tx_in_frame = 0;

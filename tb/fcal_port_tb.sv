@@ -264,8 +264,12 @@ module fcal_port_tb;
   int circuit_tail_frames = 0;
   int own_init_sofs = 0;
   int ser_lips = 0;
-  // word times on ser_data since the DUT's last LIP, up to the plan's 524,288-word wait
-  int ser_quiet = 524288;
+  // Word times on ser_data since the DUT's last LIP, and its longest run of LIPs since a core reset.
+  // The plan's wait is the longest LIP phase and 192 words. A committed frame can lie inside a LIP
+  // phase ahead of its LIPs, so the wait is certain only 600 words later.
+  int ser_quiet = 1 << 20;
+  int ser_lip_run = 0;
+  int ser_longest_run = 0;
   // good init frames received in initialization other than the DUT's own LISM
   int init_other_frames = 0;
   bit outside_check = 0;
@@ -702,6 +706,8 @@ module fcal_port_tb;
     dut_participating = 0;
     dut_alpa = 8'hFF;
     dut_master = 0;
+    // The DUT counts its LIP phase from the start, so a restart inside a run of LIPs begins a new one.
+    ser_lip_run = 0;
     note($sformatf("loop initialization starts (%s)", why));
   endfunction
 
@@ -1017,6 +1023,8 @@ module fcal_port_tb;
   // which covers an init frame being sent.
   function automatic void init_restart_track(kind_t kind);
     bit foreign;
+    bit armed;
+    bit armed_maybe;
     int since;
     if (kind == KIND_LIP && !pcs_lip_run) begin
       pcs_run_mark = ser_lips;
@@ -1024,7 +1032,9 @@ module fcal_port_tb;
       init_foreign_lips_run = 0;
     end
     if (kind != KIND_VIOLATION) pcs_lip_run = kind == KIND_LIP;
-    foreign = kind == KIND_LIP && lip_credit_high == 0 && init_restart_armed;
+    armed = init_restart_armed || (init_lip_over && ser_quiet >= ser_longest_run + 792);
+    armed_maybe = init_restart_maybe || (init_lip_over && ser_quiet >= ser_longest_run + 160);
+    foreign = kind == KIND_LIP && lip_credit_high == 0 && armed;
     if (kind == KIND_LIP && lip_credit_low > 0 && !(init_by_lip && !init_restart_maybe)) lip_credit_low--;
     if (kind == KIND_LIP && lip_credit_high > 0 && init_restart_maybe) lip_credit_high--;
     if (init_restart_due >= 0 && pcs_word_count > init_restart_due) begin
@@ -1033,7 +1043,7 @@ module fcal_port_tb;
     end
     if (!dut_enabled || dut_phase != PHASE_INIT) return;
     if (kind == KIND_LIP) begin
-      if (init_restart_maybe && lip_credit_low <= 16) init_restart_maybe_lip = 1;
+      if (armed_maybe && lip_credit_low <= 16) init_restart_maybe_lip = 1;
       if (init_lip_over && foreign) begin
         init_foreign_lips++;
         init_foreign_lips_run++;
@@ -1263,15 +1273,16 @@ module fcal_port_tb;
       if (lip_credit_high < LIP_COUNT_MAX + 16) lip_credit_high++;
       ser_lips++;
       ser_quiet = 0;
-    end else if (ser_quiet < 524288) begin
+      if (dut_enabled && dut_phase == PHASE_INIT) ser_lip_run++;
+      if (ser_lip_run > ser_longest_run) ser_longest_run = ser_lip_run;
+    end else if (ser_quiet < 1 << 20) begin
       ser_quiet++;
-      // After the wait the count is 0 and a first run after the LIP phase counts as ended.
-      if (ser_quiet == 524288) begin
-        lip_credit_low = 0;
-        lip_credit_high = 0;
-        if (dut_phase == PHASE_INIT && init_lip_over) init_restart_armed = 1;
-      end
+      ser_lip_run = 0;
     end
+
+    // Empty the counts after the wait, the low count some words early.
+    if (ser_quiet == ser_longest_run + 160) lip_credit_low = 0;
+    if (ser_quiet == ser_longest_run + 792) lip_credit_high = 0;
 
     // Take LIPs after a LIP phase that ended before the CONTROL write was acknowledged, within one
     // init frame, as the write's LIP phase. Bit 2 may then be set, since a LIP can have started
@@ -2090,6 +2101,9 @@ module fcal_port_tb;
     dut_rules.previous_valid = 0;
     lip_credit_low = 0;
     lip_credit_high = 0;
+    ser_quiet = 1 << 20;
+    ser_lip_run = 0;
+    ser_longest_run = 0;
     disable_write_open = 0;
     expect_rx_frames = 0;
     expect_tx_frames = 0;
