@@ -30,14 +30,6 @@ puts "eco: $wide wide clock nets to route again at the default rule"
 
 source flow/scripts/eco_common.tcl
 
-# Estimate every net from placement before the extraction is read
-# Design and timing repair time the nets that they create or change by this
-# estimate, and the extraction read next replaces it on every net that the
-# routed layout has. Without it the new nets had no wire at all, and in
-# release_10 the second round put load_slew23566 on a net that extraction
-# then read at 1.506 ns and 82 fF.
-estimate_parasitics -placement
-
 # Judge the routed layout
 # The parasitics come from a session of their own (eco_extract.tcl).
 read_corners 5_4_eco_routed
