@@ -22,8 +22,9 @@ requirements and the plan. Y1 and Y2 are two loops that still stopped under
 that rule, and Y3 to Y5 come from a review of its mend (the starting run, the
 cut, the expiry and the second LIP), given only the requirements and the plan.
 Z1 is a loop longer than that rule's 192-word waits allowed, and Z2 to Z7 come
-from a review of its mend, given only the requirements and the plan, with
-cases run on a scratch model of the rule as the plan states it.
+from a review of its first mend, which had no wait, given only the
+requirements and the plan, with cases run on a scratch model of the rule as
+the plan states it. The return wait that followed is reviewed in rows Z8 on.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -682,8 +683,8 @@ Findings
        took them as its own. No port finished, at 13 of 16 timings.
      - serious
      - At the end of the starting run the count is set to the LIPs sent since
-       that run began, and it empties 524,288 word times after the last LIP
-       sent (Z1).
+       that run began, and it empties when the return wait passes after the
+       last LIP sent (Z1).
      - ``+test=init``, case 1 of the restart cases
    * - Y2
      - The engine, 33 words of cable and two ports that followed the
@@ -731,10 +732,11 @@ Findings
        its own LIPs every 6.9 us without end. Every cable of 200 to 600 words
        did the same.
      - serious
-     - Both waits are 524,288 word times (9.87 ms), longer than the 7.5 ms
-       round trip that FC-AL's default AL_TIME allows. A LIP phase that has a
-       starting run goes on until that run ends, so a run that the ports
-       between absorb no longer needs the short wait to be answered.
+     - Both waits are the return wait, the longest LIP phase since the core
+       reset and 192 word times. A LIP phase without a starting run lasts
+       until the first LIP comes back, so the wait covers the round trip. A
+       LIP phase that has a starting run goes on until that run ends, so a
+       run that the ports between absorb is answered.
      - ``+test=init``, the engine alone behind 200, 347 and 600 words of
        cable, started by CONTROL.enable and by CONTROL.init
    * - Z2
@@ -745,20 +747,17 @@ Findings
        its LIPs on the third's run, the second takes all of them as its own,
        and the third sends LIPs that no port answers.
      - serious
-     - Not mended by the count. The 524,288-word waits end the stall: the
-       first counts the third's run as ended and starts again, and the
-       second's count has emptied, so the loop starts again after about
-       10 ms.
-     - ``+test=init``, the two hidden-start loops, which fail, since the
-       bench's runs are shorter than the wait (testbench, Open misses)
+     - Not mended by the count. The return wait ends the stall: the first
+       counts the third's run as ended and starts again, and the second's
+       count has emptied.
+     - ``+test=init``, the two hidden-start loops and the random loops
    * - Z3
      - Two engines, 100 and 12 words of cable. CONTROL.init reaches the
        second in the word time in which its starting run ends, with its count
        not at 0, so its LIPs go on without a gap and the first's run never
        ends.
      - serious
-     - Not mended by the count. The 524,288-word waits end the stall as in
-       Z2.
+     - Not mended by the count. The return wait ends the stall as in Z2.
      - not covered by the bench
    * - Z4
      - An FC-AL port ahead of an engine that holds a count of about 363
@@ -766,10 +765,8 @@ Findings
        LIPs, so the engine takes 31 of them as its own before it starts
        again, about 31 AL_TIMEs.
      - moderate
-     - The count empties 524,288 word times after the engine's last LIP, so
-       the delay is at most about 10 ms.
-     - ``+test=init``, the last long FC-AL loop, which finishes after
-       411 us
+     - The count empties one return wait after the engine's last LIP.
+     - ``+test=init``, the last long FC-AL loop
    * - Z5
      - The engine alone, 40 words of cable, CONTROL.init written twice within
        one round trip. The end of the second LIP phase's run sets the count
