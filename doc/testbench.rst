@@ -621,14 +621,13 @@ The mutants check of the sign-off command inverts or sticks one bit of one
 operator, condition, constant or register of the RTL at a time and runs the
 bench against each mutant. It requires 26 of 30 mutants drawn over all modules
 and 14 of 20 drawn in control logic to be caught. In the check of the sign-off
-command (``--only design,bench,coverage,mutants``) on the RTL with this bench,
-the bench caught 29 of 30 and 18 of 20. Three drawn mutants had been proved
-equivalent and one (``loop_port``'s ``rx_arb_own``) set aside by the check's
-rule for mutants that change only a RAM's idle pins, unused reads or the order
-of words, and all four were replaced. The survivors were ``exchange_engine``'s
-``login_valid``, ``loop_init``'s ``buffer_write`` and ``rx_buffer_control``'s
-``bank_write``, all in the table below. The same check found 99.5% of the
-lines (1,432 of 1,439) and 98.7% of the branches (734 of 744) covered. The table lists every mutant that has
+command (``--only lock,design,bench,coverage,mutants``) on the RTL and bench of
+f9ec012, the bench caught 29 of 30 and 18 of 20. One mutant of the whole
+design and three of control logic had been proved equivalent and were
+replaced. The survivors were ``exchange_engine``'s ``login_valid``,
+``loop_init``'s ``buffer_write`` and ``rx_buffer_control``'s ``bank_write``,
+all in the table below. The same check found 99.6% of the lines (1,473 of
+1,479) and 98.7% of the branches (760 of 770) covered. The table lists every mutant that has
 survived a run of the check, with the test that now catches it or the reason
 that none can.
 
