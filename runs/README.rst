@@ -403,3 +403,12 @@ Dashes are stages the run did not reach.
      - 0 after 24 extra passes
      - 0 router violations, 0 DRC, LVS pass; 44 pins over slew at ss, none on a clock tree
      - 566,411 um2 of cells; insertion 3.497 ns at ss with the maximum RC rules
+   * - release_11
+     - ``release_11.rst``
+     - ``make signoff`` on a clean clone of 92c6a93: stopped in the ECO's second round (EST-0104), nothing judged
+     - +0.309 over all clocks (ECO's own extraction)
+     - 0
+     - +0.138
+     - 0
+     - 0 router violations; 33 pins over slew and 1 over capacitance at ss after the first ECO round
+     - 3,814,413 um of wire; tree insertion 3.401 ns at ss with placement estimates
