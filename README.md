@@ -11,19 +11,22 @@ table and the login context).
 
 ![fcal_port routed (run release_10): ten SRAMs in two rows, logic in the band between them](runs/release_10/layout.png)
 
-**Status: not signed off.** Run release_10 (`runs/release_10.rst`) is the single layout of the
-present RTL: the six mends of release 1.2 and the counted-LIP restart rule of loop
-initialization. `make signoff` built it from a clean clone of e11ecba up to detailed routing,
-and the ECO, the final steps, the sign-off command and the own checks ran in the same checkout
-at 93ef76c, whose diff from e11ecba touches only the ECO script and documents. Release 1.3
-(`doc/release.rst`) is that layout. The core clock insertion delay is 3.497 ns at ss with the
-kit's maximum RC rules, inside the 3.5 ns limit, and no clock-tree pin is over the slew limit.
-The sign-off command gave SIGNOFF FAIL with 26 checks passed. Its electrical check failed on
-44 data-net pins over the 0.75 ns slew limit at ss (worst 1.506 ns) that the ECO's second
-round left. Its rtl check failed because 68 registers of the RTL have no partner in the final
-netlist, where synthesis left 64 flops unnamed, while the equivalence check passed on the
-same netlist. Its record check was open because `runs/signoff.csv` held release_8's layout
-figures, since renewed from this layout. Electrical and rtl stand in `signoff/pending`. Every own check of the run passed.
+**Status: not signed off.** No finished layout holds the present RTL. The last finished layout
+is run release_10 (`runs/release_10.rst`, release 1.3), of the RTL of 6ee9e25: `make signoff`
+built it from a clean clone of e11ecba up to detailed routing, and the ECO, the final steps, the
+sign-off command and the own checks ran in the same checkout at 93ef76c. That layout gave
+SIGNOFF FAIL on three checks: electrical (44 data-net pins over the 0.75 ns slew limit at ss,
+worst 1.506 ns, and one pin at 82.06 fF against 81.49 fF), rtl (68 RTL registers without a
+partner in the final netlist) and record (open, since `runs/signoff.csv` then held release_8's
+figures). Its core clock insertion delay was 3.497 ns at ss with the kit's maximum RC rules, and
+every own check passed.
+
+Since then `loop_init` has a new LIP count and return wait (part of loop initialization, see
+`doc/plan.rst`), synthesis runs with `-nordff`, and the ECO runs up to three rounds. Run
+release_11 (`runs/release_11.rst`), of an earlier form of the new `loop_init`, stopped in the
+ECO's second round and was not judged. `signoff/pending` holds no row, so that a layout of the
+present RTL is judged on every check; the checks that release_10 failed stay open below until a
+layout passes them.
 
 The clock tree gives the register and macro trees a port driver and trunk each, and routes the
 register tree's trunk, root net and level-4 to level-2 nets (36 nets) with a wide rule, which
