@@ -33,21 +33,24 @@ register tree's trunk, root net and level-4 to level-2 nets (36 nets) with a wid
 keeps them on met3 and met4 (`runs/cts_4.rst`). Placement runs at density 0.54, since
 release_9's placement at 0.60 overflowed in global routing (`runs/release_9.rst`).
 
-The ECO runs in two rounds on the routed database (`flow/scripts/eco*.tcl`,
+The ECO runs in up to three rounds on the routed database (`flow/scripts/eco*.tcl`,
 `runs/eco_3.rst`, `runs/cts_4.rst`). It puts repeaters every 600 um on long nets with one
 load that the kit's extraction puts over the slew limit, buffers the drivers that design
 repair cannot size out of the limit, takes a hold delay cell off an input path that misses
 setup, and routes only what it changed, leaving global-route overflow to the detailed router.
-Each round also routes the 36 wide clock nets again, whole, at the default rule along their
-guides, because partial reroutes of wide wires left them open. No functional patch or
+The third round runs only when the second round's own extraction still finds a pin over a
+limit or a path that misses setup or hold. The first round also routes the wide clock nets
+again, whole, at the default rule along their guides, because partial reroutes of wide wires
+left them open. No functional patch or
 metal-only change exists, so every script of the ECO is part of the flow.
 
 **RTL freeze.** The RTL is frozen at commit 04821c8 (48 cache entries). Later RTL changes need
 a reason from a report, a review or a failing test. The changes since are the six mends of
-d8c2e66, each with a testbench case that failed on the frozen RTL, b1f4d70, which takes
-out a clear that no port could see, and the counted-LIP restart rule of 6ee9e25, with cases
-that failed on the RTL before it. The outline that 45% starting utilization
-at 1.5:1 gives is fixed with it:
+d8c2e66, b1f4d70, which takes out a clear that no port could see, and the changes of loop
+initialization's restart rule in 6ee9e25 (the counted-LIP rule), d0e8d0a, 60a9ccc and 2031f45
+(the starting run and the second LIP), 82d0097 (the LIP phase that lasts while a starting run
+arrives) and 55dbdc2 (the return wait), each with testbench cases that failed on the RTL before
+it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -56,9 +59,10 @@ at 1.5:1 gives is fixed with it:
 
 ## Targets and results
 
-Every figure comes from run release_10 (`runs/release_10.rst`): `make signoff` built the
-stages up to detailed routing from a clean clone of e11ecba, and the ECO, the final steps, the
-sign-off command run and the own checks ran at 93ef76c on that one layout.
+Every figure comes from run release_10 (`runs/release_10.rst`), the last finished layout, of
+the RTL of 6ee9e25 and not of the present RTL: `make signoff` built the stages up to detailed
+routing from a clean clone of e11ecba, and the ECO, the final steps, the sign-off command run
+and the own checks ran at 93ef76c on that one layout.
 
 | Target | Limit | Measured (release_10) |
 |---|---|---|
@@ -94,63 +98,37 @@ crosses an SRAM is an estimate. `runs/` gives the tool's lines behind each figur
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`,
-  with rows V1 to V10 and W1 and W2 on the mended loop initialization, disable, repeat,
-  own-AL_PA and read rules, and X1 to X5 on the counted-LIP restart rule), integration notes (`doc/integration.rst`) and protocol models
-  (`make model`).
-- RTL of every unit with the six mends and the counted-LIP restart rule, the reference model
-  and the top-level testbench (`doc/testbench.rst`), with a case for each mend that failed on
-  the RTL before it.
-- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement,
-  the project's own clock trees, routing, the two-round ECO, fill and GDS, built in
-  release_10, and every check of the sign-off command other than rtl, electrical and record.
-- The core clock insertion delay: 3.497 ns at ss with the kit's maximum RC rules in
-  release_10 (1.985 ns at tt, 1.351 ns at ff), read with each corner's own RC rules, and the
-  hand-off SPEF includes the via resistances (`flow/scripts/via_resistance.tcl`).
-- CI: 881 s on a clean clone of 50e8bcc with an empty `HOME` (5 passed, 0 failed); the
-  commits after it change only `runs/signoff.csv`, `signoff/pending`, documents and comments
-  in the clock tree and ECO scripts, which CI does not run.
-- Hand-off views (`make views`: GDS, netlists, abstract LEF, Liberty models at three corners,
-  SPEF, boundary SDCs, pin table), built in release_10.
+  with rows Z1 to Z7 on the long loop and the mended restart rule), integration notes
+  (`doc/integration.rst`) and protocol models (`make model`).
+- RTL of every unit with the present restart rule of loop initialization, the reference model
+  and the top-level testbench (`doc/testbench.rst`). The function check of the sign-off command
+  on f9ec012 passed bench (17 of 17), coverage (99.6% lines, 98.7% branches) and mutants
+  (29 of 30, 18 of 20 in control).
+- Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
+  project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
 
 Open:
-- Electrical: 44 pins over the 0.75 ns slew limit at ss in release_10 (worst 1.506 ns on
-  `load_slew23566/X` and `place18426/A`, which also carries 82.06 fF against 81.49 fF), on
-  data nets that the ECO's second round left over the limit while its own repair read 2 pins
-  over. No clock-tree pin is over. A third ECO round or a tighter margin in the second was
-  not tried.
-- The rtl check failed in release_10: 64 flops of the final netlist carry no register name
-  (`_44194_` and others; in the synthesized netlist too), so 68 RTL registers, among them
-  `transmit_framer.command_next` and `command_status`, have no partner, and 1,136 registers
-  whose next states read them, and 5 macro chip selects, were not matched. The equivalence
-  check passed on the same netlist. Why synthesis dropped those names was not found.
-- The record check was open in release_10, because `runs/signoff.csv` held release_8's layout
-  figures (31,879 synthesized cells against 30,833, and more cell area and wire). `signoff run
-  --only size,design,placement,routing,exceptions,constrained --record` on release_10's layout
-  then renewed the synthesized cells, cell area, wire length and endpoint counts, and the
-  record's pending row was removed. Setup, hold and power keep release_8's recorded figures,
-  which release_10's lie within. No run has yet shown the record check passing.
-- The insertion delay is 3 ps inside its limit, and its margin rests on the wide rule that
-  keeps the tree's upper nets on met3 and met4 until the ECO routes them again at the default
-  width (`runs/cts_4.rst`).
-- The run was not made at one commit from start to end: the stages up to detailed routing
-  were built at e11ecba and the rest at 93ef76c, whose inputs to those stages are the same
-  (`runs/release_10.rst`).
-- No placement region moves the transmit framer and loop port east beside the SerDes pins,
-  where the plan first put them; the measured placement is described in `doc/plan.rst`. The
-  `ser_` outputs cross 1.7 mm of the band, and the ECO's repeaters carry them.
-- The ECO's guards against router and antenna violations left (review rows F1 and F2) have
-  not been seen to fail, and setup repair with buffer moves can stop on RSZ-0074 while the
-  incremental global route is open (F4, not fixed; the stage uses no move that reached it).
-- No port has a timer. A disable during initialization can leave the other ports waiting
-  (review row V4). The counted-LIP restart rule has one known fault: an initialization that
-  starts while LIPs of an earlier LIP phase are still on the loop counts the LIPs that other
-  ports absorbed until a good init frame arrives, and a restart that reaches the engine in
-  that time only as another port's 12 restart LIPs is taken as its own, so the loop waits
-  until the host writes CONTROL.init (`doc/plan.rst`, Loop initialization, Limits).
+- No finished layout holds the present RTL, so electrical, rtl and record stand in
+  `signoff/pending` with release_10's results, and the block is not signed off.
+- Loop initialization: the LIPs that the port after a port absorbed stay in that port's count
+  until the return wait empties it, so some loops stall for one return wait (review rows Z2 to
+  Z4). Two CONTROL.init writes within one round trip, or two LIP copies inserted into one
+  returning run, can start the engine once more on its own words (rows Z5 and Z6). Until the
+  engine has had a LIP phase that ended on its own returning wave, a loop whose round trip
+  exceeds its longest LIP phase and 192 word times can make it take that wave as another port's
+  restart (`doc/plan.rst`, Loop initialization, Limits).
+- The engine has no timer on the steps of an initialization. A disable during initialization
+  can leave the other ports waiting (review row V4).
 - The testbench does not check that a repeated frame follows the engine's own EOF by at least
-  two fill words (a scratch simulation did). In release_10's draw two control mutants
-  survive, `loop_init`'s buffer write and `rx_buffer_control`'s bank write, and one of the
-  whole design, `exchange_engine`'s login_valid, all three listed in `doc/testbench.rst`.
+  two fill words. Three mutants survive the function check, `exchange_engine`'s login_valid,
+  `loop_init`'s buffer write and `rx_buffer_control`'s bank write, all listed in
+  `doc/testbench.rst`.
+- No placement region moves the transmit framer and loop port east beside the SerDes pins,
+  where the plan first put them. The `ser_` outputs cross 1.7 mm of the band, and the ECO's
+  repeaters carry them.
+- The ECO's guards against router and antenna violations left (review rows F1 and F2) have not
+  been seen to fail, and setup repair with buffer moves can stop on RSZ-0074 while the
+  incremental global route is open (F4, not fixed; the stage uses no move that reached it).
 - The elasticity buffer inserts IDLE, or a copy of the LIP after a LIP, where FC-AL practice
   inserts the current fill word (`doc/design_review.rst`, raised and not changed).
 
@@ -168,7 +146,7 @@ scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of c
 | `make function` | the sign-off command's lock, design, bench, coverage and mutants checks |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow`, on 4 threads |
 | `make cts`, `make global-route`, `make route` | clock trees and routing, on 12 threads, in flow variant base |
-| `make eco`, `make finish` | the routed-database ECO in two rounds (flow variants eco_1 and eco) and the final steps and GDS |
+| `make eco`, `make finish` | the routed-database ECO in up to three rounds (flow variants eco_1, eco_2 and eco) and the final steps and GDS |
 | `make insertion-delay`, `make insertion-corners`, `make scan-shift`, `make four-state`, `make check-withdrawn-final` | the own checks of the routed layout |
 | `make tree-insertion` | insertion delay of the built clock tree, before routing |
 | `make views` | the hand-off views in `build/views`, each read back |
