@@ -412,3 +412,12 @@ Dashes are stages the run did not reach.
      - 0
      - 0 router violations; 33 pins over slew and 1 over capacitance at ss after the first ECO round
      - 3,814,413 um of wire; tree insertion 3.401 ns at ss with placement estimates
+   * - release_12
+     - ``release_12.rst``
+     - ``make signoff`` on a clean clone of f9ec012: stopped in global routing (GRT-0116), nothing judged
+     - --
+     - --
+     - --
+     - 63 after 30 extra iterations, at ``tx_buffer_bank0``'s read-data pins
+     - --
+     - 32,739 synthesized cells; tree insertion 3.182 ns at ss with placement estimates
