@@ -22,9 +22,12 @@ figures). Its core clock insertion delay was 3.497 ns at ss with the kit's maxim
 every own check passed.
 
 Since then `loop_init` has a new LIP count and return wait (part of loop initialization, see
-`doc/plan.rst`), synthesis runs with `-nordff`, and the ECO runs up to three rounds. Run
-release_11 (`runs/release_11.rst`), of an earlier form of the new `loop_init`, stopped in the
-ECO's second round and was not judged. `signoff/pending` holds no row, so that a layout of the
+`doc/plan.rst`), synthesis runs with `-nordff`, and the ECO runs up to three rounds. Two
+`make signoff` runs since were not judged. Run release_11 (`runs/release_11.rst`), of an
+earlier form of the new `loop_init` (b771a3e), stopped in the ECO's second round on EST-0104,
+after which the ECO's placement estimate was taken out. Run release_12 (`runs/release_12.rst`),
+of the present RTL at f9ec012, stopped in global routing with 63 overflow at
+`tx_buffer_bank0`'s read-data pins; its clock tree read 3.182 ns with placement estimates. `signoff/pending` holds no row, so that a layout of the
 present RTL is judged on every check; the checks that release_10 failed stay open below until a
 layout passes them.
 
@@ -109,7 +112,10 @@ Closed:
 
 Open:
 - No finished layout holds the present RTL, so electrical, rtl and record stand in
-  `signoff/pending` with release_10's results, and the block is not signed off.
+  `signoff/pending` with release_10's results, and the block is not signed off. The next
+  layout needs global routing without overflow at `tx_buffer_bank0`'s read-data pins
+  (release_12). The data-net slew that release_10 failed has no tested mend: the ECO's third
+  round is in the flow, but no run has reached it.
 - Loop initialization: the LIPs that the port after a port absorbed stay in that port's count
   until the return wait empties it, so some loops stall for one return wait (review rows Z2 to
   Z4). Two CONTROL.init writes within one round trip, or two LIP copies inserted into one
@@ -138,7 +144,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-50e8bcc with an empty `HOME` it gave 5 passed, 0 failed in 881 s.
+8399a53 with an empty `HOME` it gave 5 passed, 0 failed in 826 s.
 
 | Command | What it does |
 |---|---|
