@@ -27,8 +27,8 @@ Since then `loop_init` has a new LIP count and return wait (part of loop initial
 earlier form of the new `loop_init` (b771a3e), stopped in the ECO's second round on EST-0104,
 after which the ECO's placement estimate was taken out. Run release_12 (`runs/release_12.rst`),
 of the present RTL at f9ec012, stopped in global routing with 63 overflow at
-`tx_buffer_bank0`'s read-data pins; its clock tree read 3.182 ns with placement estimates. `signoff/pending` holds no row, so that a layout of the
-present RTL is judged on every check; the checks that release_10 failed stay open below until a
+`tx_buffer_bank0`'s read-data pins; its clock tree read 3.182 ns with placement estimates.
+`signoff/pending` holds the three checks that release_10 failed, with its figures, until a
 layout passes them.
 
 The clock tree gives the register and macro trees a port driver and trunk each, and routes the
