@@ -24,7 +24,9 @@ cut, the expiry and the second LIP), given only the requirements and the plan.
 Z1 is a loop longer than that rule's 192-word waits allowed, and Z2 to Z7 come
 from a review of its first mend, which had no wait, given only the
 requirements and the plan, with cases run on a scratch model of the rule as
-the plan states it. The return wait that followed is reviewed in rows Z8 on.
+the plan states it. Z8 and Z9 come from a review of the return wait that
+followed, given only the requirements and the plan, with cases run on a
+scratch model of the rule.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -791,6 +793,33 @@ Findings
      - minor
      - They are counted from the start where the run began before it, and
        the plan says so.
+     - not covered by a case of its own
+   * - Z8
+     - Two engines, 504 and 296 word times between them (round trip 800),
+       each started by its host from a core reset, the second 240 word times
+       after the first. Each LIP phase ends on the other's LIPs, 536 and 264
+       words long, so the return waits (728 and 456) are shorter than the
+       round trip. Each engine then takes the other's answer to its own wave
+       as a restart, and the two start again without end with LIP phases of
+       12 to 80 words. In random two-engine loops with a round trip of 600 or
+       more and a second start within one round trip, 9 to 20% never
+       finished.
+     - serious
+     - Not mended. A floor on the return wait at the longest round trip that
+       the plan allows would end it, but brings back stalls of that length
+       in Z2 to Z4. The plan states the case and that a CONTROL.init write at
+       one port, once the others have ended their LIP phases, ends it.
+     - not covered by the bench
+   * - Z9
+     - The engine alone, round trip 363, CONTROL.init written again 250 word
+       times into its LIP phase. Counted from that start, the LIP phase was
+       113 words long, so the return wait of 305 ended the returning run
+       early and the engine started again on its own words, every 364 word
+       times without end. Every write 193 to 363 word times after the first
+       did the same.
+     - serious
+     - A LIP phase is the whole run of LIPs sent, and a start inside it
+       continues it.
      - not covered by a case of its own
 
 Raised and not changed

@@ -396,6 +396,8 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    * When the return wait passes without a LIP sent, the count is set to 0.
      The return wait is the longest LIP phase that the engine has had since
      the core reset, in word times, and 192 more, at most 1,048,575. A LIP
+     phase is the whole run of LIPs that the engine sends, so a start inside
+     a LIP phase continues it. A LIP
      phase without a starting run lasts until the first LIP comes back, so on
      its own loop that phase is at least the round trip, and no wave of the
      engine's takes longer than the wait to come back.
@@ -516,11 +518,14 @@ Limits
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
    * The return wait covers the loop's round trip once the engine has had a
-     LIP phase that ended on its own returning wave, as every first
-     initialization on a quiet loop does. Until then, where each LIP phase
-     since the core reset ended early on another port's LIPs, a round trip
+     LIP phase that ended on its own returning wave. Where every LIP phase
+     since the core reset ended early on another port's LIPs, as when two
+     engines are started within a round trip of each other, a round trip
      longer than the longest of them and 192 word times can make the engine
-     take its returning wave as another port's restart. The wait stops at
+     take its returning wave as another port's restart, and two such engines
+     can start again without end (*fcal_port design review*, row Z8). You
+     then write CONTROL.init at one port once the others have ended their
+     LIP phases. The wait stops at
      1,048,575 word times (19.7 ms), above the 7.5 ms round trip that FC-AL's
      default AL_TIME of 15 ms allows.
    * A disable during INITIALIZING can leave the other ports waiting, for

@@ -246,7 +246,7 @@ every run.
        at the end of the first run, to the LIPs sent since it began less or
        plus 16, and a core reset sets both to 0. The bench takes the return
        wait from the engine's longest run of LIPs on ``ser_data`` in
-       initialization since the core reset, counted from each start. The
+       initialization since the core reset, a start inside a run included. The
        lower bound empties 160 words after the last LIP sent beyond that
        run's length, and the upper bound 792 words after, since a committed
        frame can lie inside a LIP phase ahead of its LIPs. The first run
@@ -594,8 +594,13 @@ Open misses
 ===========
 
 Every run ends with ``BENCH PASS`` on the present RTL, and ``+test=init`` also
-at ``+seed=2`` to ``+seed=5``. These results come from the build named under
-Runs.
+at ``+seed=2``, ``+seed=3`` and ``+seed=5``. At ``+seed=4`` one check of a
+drawn loop fails, and the cause was not found::
+
+  CHECK FAIL random run 13, 2 ports (cables 42 23 106 0, restart by R1 at 301 words, by DUT at 428): IRQ_STATUS bit 2 set with no LIP start
+
+These results come from a Verilator build of the bench outside the sign-off
+command on the present RTL.
 
 In the hidden-start loops the engine's first LIP phase lasts a round trip. X
 starts on the first of those LIPs, and since the engine's run is X's starting

@@ -109,6 +109,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+# Global routing gets twice the stock 30 extra iterations. Release_12's tree
+# ended 30 of them with 63 overflow at tx_buffer_bank0's read-data pins, and
+# 60 on the same database ended with none (runs/release_12.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 # Antennas are repaired once, in the hook above, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 

@@ -487,9 +487,10 @@ module loop_init
       lip_phase_words <= 20'd0;
       lip_longest <= 20'd0;
     end else begin
-      if (init_start) begin
+      // A start inside a LIP phase continues it, so a phase is the whole run of LIPs sent.
+      if (!initializing || tx_phase != TX_LIP) begin
         lip_phase_words <= 20'd0;
-      end else if (initializing && tx_phase == TX_LIP && word_step && lip_phase_words != '1) begin
+      end else if (word_step && lip_phase_words != 20'hFFFFF) begin
         lip_phase_words <= lip_phase_words + 20'd1;
       end
       if (lip_phase_words > lip_longest) begin

@@ -185,7 +185,6 @@ package fcal_loop;
       starts++;
       state = ST_INIT_LIP;
       lip_sent = 0;
-      phase_words = 0;
       lip_seen = 0;
       sending_own = 0;
       master_step = 0;
@@ -375,9 +374,11 @@ package fcal_loop;
         default: plan_rule(kind);
       endcase
       if (restart_pending && !tx_in_frame) lip_start();
+      if (state != ST_INIT_LIP) phase_words = 0;
       case (state)
         ST_REPEAT: out = in;
         ST_INIT_LIP: begin
+          // A start inside a LIP phase continues it.
           phase_words++;
           if (phase_words > longest_phase) longest_phase = phase_words;
           if (kind == KIND_LIP) lip_seen = 1;

@@ -706,8 +706,6 @@ module fcal_port_tb;
     dut_participating = 0;
     dut_alpa = 8'hFF;
     dut_master = 0;
-    // The DUT counts its LIP phase from the start, so a restart inside a run of LIPs begins a new one.
-    ser_lip_run = 0;
     note($sformatf("loop initialization starts (%s)", why));
   endfunction
 
