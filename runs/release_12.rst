@@ -34,8 +34,17 @@ The last congestion report names one place, a gcell of no capacity beside
 After 5 iterations the report had 406 such places. The same kind of gcell,
 at a macro's read-data pins, stopped an earlier trial with the macro tree's
 wide nets (``cts_3.rst``). Why this placement puts more demand there than
-release_11's, which routed with no overflow, was not read, and no run since
-has tried a change.
+release_11's, which routed with no overflow, was not read.
+
+Global routing of the same ``4_cts.odb`` again, with 60 extra iterations in
+place of 30 (trial grt60, 150 s on 8 threads), ended with none::
+
+  met3            615601        173506           28.18%             0 /  0 /  0
+  met4            397007         64573           16.26%             0 /  0 /  0
+  Total          2148424        556450           25.90%             0 /  0 /  0
+
+a63bdb0 sets the flow's global routing to 60 extra iterations. The trial's
+design repair and detailed routing were not run to their end.
 
 Not checked
 -----------

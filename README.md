@@ -26,8 +26,10 @@ Since then `loop_init` has a new LIP count and return wait (part of loop initial
 `make signoff` runs since were not judged. Run release_11 (`runs/release_11.rst`), of an
 earlier form of the new `loop_init` (b771a3e), stopped in the ECO's second round on EST-0104,
 after which the ECO's placement estimate was taken out. Run release_12 (`runs/release_12.rst`),
-of the present RTL at f9ec012, stopped in global routing with 63 overflow at
-`tx_buffer_bank0`'s read-data pins; its clock tree read 3.182 ns with placement estimates.
+of the RTL at f9ec012, stopped in global routing with 63 overflow at `tx_buffer_bank0`'s
+read-data pins; its clock tree read 3.182 ns with placement estimates, and global routing of
+that tree with 60 extra iterations, which the flow now uses, ended with none. The present RTL
+(a63bdb0) differs from f9ec012's in how `loop_init` counts a LIP phase, and has no layout.
 `signoff/pending` holds the three checks that release_10 failed, with its figures, until a
 layout passes them.
 
@@ -52,8 +54,8 @@ a reason from a report, a review or a failing test. The changes since are the si
 d8c2e66, b1f4d70, which takes out a clear that no port could see, and the changes of loop
 initialization's restart rule in 6ee9e25 (the counted-LIP rule), d0e8d0a, 60a9ccc and 2031f45
 (the starting run and the second LIP), 82d0097 (the LIP phase that lasts while a starting run
-arrives) and 55dbdc2 (the return wait), each with testbench cases that failed on the RTL before
-it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
+arrives), 55dbdc2 (the return wait) and a63bdb0 (a LIP phase counted over the whole run of
+LIPs), each with testbench cases or review rows that failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -106,16 +108,23 @@ Closed:
 - RTL of every unit with the present restart rule of loop initialization, the reference model
   and the top-level testbench (`doc/testbench.rst`). The function check of the sign-off command
   on f9ec012 passed bench (17 of 17), coverage (99.6% lines, 98.7% branches) and mutants
-  (29 of 30, 18 of 20 in control).
+  (29 of 30, 18 of 20 in control); on the present RTL every bench run passes in a Verilator
+  build outside the command, and CI's function check is given below.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
   project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
 
 Open:
 - No finished layout holds the present RTL, so electrical, rtl and record stand in
-  `signoff/pending` with release_10's results, and the block is not signed off. The next
-  layout needs global routing without overflow at `tx_buffer_bank0`'s read-data pins
-  (release_12). The data-net slew that release_10 failed has no tested mend: the ECO's third
+  `signoff/pending` with release_10's results, and the block is not signed off. Global routing
+  with 60 extra iterations cleared release_12's overflow in a trial, but no full layout has run
+  with it. The data-net slew that release_10 failed has no tested mend: the ECO's third
   round is in the flow, but no run has reached it.
+- Loop initialization, serious and not mended: two engines started within a round trip of each
+  other, whose LIP phases both end early on each other's LIPs, can start again without end when
+  the round trip exceeds their return waits (review row Z8, with the host's recovery in
+  `doc/plan.rst`, Loop initialization, Limits). `+test=init` fails one check of a drawn loop at
+  `+seed=4` ("IRQ_STATUS bit 2 set with no LIP start"), cause not found; the sign-off command
+  runs seed 1, which passes.
 - Loop initialization: the LIPs that the port after a port absorbed stay in that port's count
   until the return wait empties it, so some loops stall for one return wait (review rows Z2 to
   Z4). Two CONTROL.init writes within one round trip, or two LIP copies inserted into one
