@@ -807,8 +807,9 @@ Findings
      - serious
      - Not mended. A floor on the return wait at the longest round trip that
        the plan allows would end it, but brings back stalls of that length
-       in Z2 to Z4. The plan states the case and that a CONTROL.init write at
-       one port, once the others have ended their LIP phases, ends it.
+       in Z2 to Z4. The plan states the case. In the review's model one
+       CONTROL.init write ended it in 19 of 141 cases, so no host recovery
+       is given.
      - not covered by the bench
    * - Z9
      - The engine alone, round trip 363, CONTROL.init written again 250 word

@@ -411,7 +411,7 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    start nothing. The LIPs of ports that restarted on the engine's own LIPs
    come back within the count and start nothing either. An engine alone on
    the loop, which receives only what it sent, finishes one initialization
-   for each start at any round trip within the limit below. Two CONTROL.init
+   for each start at any round trip under 1,048,575 word times. Two CONTROL.init
    writes within one round trip, or two copies inserted into one returning
    run, can still start it once more on its own words (*fcal_port design
    review*, rows Z5 and Z6). When a start takes effect, and what it clears,
@@ -511,8 +511,8 @@ What a start clears
 
 Limits
    The engine has no timer on the steps of an initialization, so in the
-   cases below the loop does not recover on its own. To recover from them, host software waits
-   for IRQ_STATUS bit 0 with a timer of its own.
+   cases below the loop does not recover on its own. To recover from them,
+   host software waits for IRQ_STATUS bit 0 with a timer of its own.
 
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
@@ -523,11 +523,11 @@ Limits
      engines are started within a round trip of each other, a round trip
      longer than the longest of them and 192 word times can make the engine
      take its returning wave as another port's restart, and two such engines
-     can start again without end (*fcal_port design review*, row Z8). You
-     then write CONTROL.init at one port once the others have ended their
-     LIP phases. The wait stops at
-     1,048,575 word times (19.7 ms), above the 7.5 ms round trip that FC-AL's
-     default AL_TIME of 15 ms allows.
+     can start again without end (*fcal_port design review*, row Z8). No
+     host action is known to end this reliably: in the review's model of the
+     rule one CONTROL.init write ended it in 19 of 141 cases. The wait stops
+     at 1,048,575 word times (19.7 ms), above the 7.5 ms round trip that
+     FC-AL's default AL_TIME of 15 ms allows.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,

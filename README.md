@@ -121,8 +121,8 @@ Open:
   round is in the flow, but no run has reached it.
 - Loop initialization, serious and not mended: two engines started within a round trip of each
   other, whose LIP phases both end early on each other's LIPs, can start again without end when
-  the round trip exceeds their return waits (review row Z8, with the host's recovery in
-  `doc/plan.rst`, Loop initialization, Limits). `+test=init` fails one check of a drawn loop at
+  the round trip exceeds their return waits, and no host action is known to end it reliably
+  (review row Z8, `doc/plan.rst`, Loop initialization, Limits). `+test=init` fails one check of a drawn loop at
   `+seed=4` ("IRQ_STATUS bit 2 set with no LIP start"), cause not found; the sign-off command
   runs seed 1, which passes.
 - Loop initialization: the LIPs that the port after a port absorbed stay in that port's count
