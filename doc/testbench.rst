@@ -758,8 +758,9 @@ circuits.
 The restart checks and the long loops were seen to fail on
 ``loop_init_expiry.patch``, in which the LIP count empties 192 word times
 after the last LIP sent, a starting run ends 192 word times after the LIP
-phase and the LIP phase does not wait for the starting run. ``+test=init``
-then ends with 273 failed checks. The LIP phase check fails first in the
+phase and the LIP phase does not wait for the starting run. The patch turns
+the present ``loop_init`` into that of 2031f45, and with the present bench
+``+test=init`` then ends with 106 failed checks. The LIP phase check fails first in the
 restart chain on ``RULE_EARLIER`` ports ("DUT ended its LIP phase while the
 run that started the initialization was still arriving"), and the restart
 check fails in the held-count loops with a model port started twice ("DUT

@@ -236,7 +236,7 @@ module fcal_port_tb;
   longint init_restart_due = -1;
   // The DUT's count of LIPs that may still be on the loop lies between these two. The high count
   // takes nothing off in the first run after a start, and the low count nothing only in the first
-  // run after a start by LIP.
+  // run after a start by LIP. The low count empties early after the return wait, the high late.
   int lip_credit_low = 0;
   int lip_credit_high = 0;
   // ser LIPs when the current pcs run or the start began
@@ -2060,6 +2060,22 @@ module fcal_port_tb;
     return p;
   endfunction
 
+  // An inactive cable port and FC-AL ports P1 and P2 with soft AL_PAs, named name + 1 and + 2
+  function automatic void add_al_time_ports(logic [63:0] name, int wait_first, int wait_second,
+                                            output loop_port cable, output loop_port first,
+                                            output loop_port second);
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    first = add_port("P1", name + 64'd1, 8'h00);
+    second = add_port("P2", name + 64'd2, 8'h00);
+    first.hard = 0;
+    second.hard = 0;
+    first.restart_rule = RULE_AL_TIME;
+    second.restart_rule = RULE_AL_TIME;
+    first.lism_wait = wait_first;
+    second.lism_wait = wait_second;
+  endfunction
+
   // ------------------------------------------------------------------------------------------
   // resets
 
@@ -2790,16 +2806,7 @@ module fcal_port_tb;
     bit up;
     string what;
     note("phase: FC-AL ports with AL_TIME, P1 restarts between the DUT's LISM and the first good frame of another port");
-    cable = add_port("cable", 64'h0, 8'h00);
-    cable.active = 0;
-    first = add_port("P1", 64'h2000_0000_0000_0101, 8'h00);
-    second = add_port("P2", 64'h2000_0000_0000_0102, 8'h00);
-    first.hard = 0;
-    second.hard = 0;
-    first.restart_rule = RULE_AL_TIME;
-    second.restart_rule = RULE_AL_TIME;
-    first.lism_wait = 300;
-    second.lism_wait = 300;
+    add_al_time_ports(64'h2000_0000_0000_0100, 300, 300, cable, first, second);
     cable_base = 45;
     cable.cable_words = cable_base;
 
@@ -3071,16 +3078,7 @@ module fcal_port_tb;
     bit up;
     string what;
     note("phase: FC-AL ports, P2 starts again as at power-up soon after a cold start");
-    cable = add_port("cable", 64'h0, 8'h00);
-    cable.active = 0;
-    first = add_port("P1", 64'h2000_0000_0000_0601, 8'h00);
-    second = add_port("P2", 64'h2000_0000_0000_0602, 8'h00);
-    first.hard = 0;
-    second.hard = 0;
-    first.restart_rule = RULE_AL_TIME;
-    second.restart_rule = RULE_AL_TIME;
-    first.lism_wait = 300;
-    second.lism_wait = 300;
+    add_al_time_ports(64'h2000_0000_0000_0600, 300, 300, cable, first, second);
 
     foreach (delays[i]) begin
       cable.cable_words = i == 3 ? 40 : 0;
@@ -3241,16 +3239,7 @@ module fcal_port_tb;
     bit up;
     string what;
     note("phase: FC-AL ports with an AL_TIME beyond the round trip, 350 words of cable");
-    cable = add_port("cable", 64'h0, 8'h00);
-    cable.active = 0;
-    first = add_port("P1", 64'h2000_0000_0000_0701, 8'h00);
-    second = add_port("P2", 64'h2000_0000_0000_0702, 8'h00);
-    first.hard = 0;
-    second.hard = 0;
-    first.restart_rule = RULE_AL_TIME;
-    second.restart_rule = RULE_AL_TIME;
-    first.lism_wait = 450;
-    second.lism_wait = 500;
+    add_al_time_ports(64'h2000_0000_0000_0700, 450, 500, cable, first, second);
     cable.cable_words = 150;
     first.cable_words = 100;
     second.cable_words = 100;
