@@ -46,6 +46,10 @@ place of 30 (trial grt60, 150 s on 8 threads), ended with none::
 a63bdb0 sets the flow's global routing to 60 extra iterations. The trial's
 design repair and detailed routing were not run to their end.
 
+``release_12/place.png`` is the placed layout (``make place-image`` in the
+run's checkout): the ten SRAMs in two rows and the logic in the band between
+them, densest under the west and centre receive banks.
+
 Not checked
 -----------
 
