@@ -153,8 +153,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 (`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-70efa14 with an empty `HOME` it gave 5 passed, 0 failed in 915 s. The commits after it change
-only documents.
+86c7a18 with an empty `HOME` it gave 5 passed, 0 failed in 1,132 s. The commits after it
+change only documents and run records.
 
 | Command | What it does |
 |---|---|
