@@ -22,7 +22,7 @@ include views.mk
 
 .PHONY: synth floorplan place cts global-route route finish insertion-delay tree-insertion insertion-corners scan-shift four-state \
     check-withdrawn-final signoff eco early check-floorplan check-withdrawn place-timing place-image \
-    all function place-global early-global check-floorplan-global ci
+    all function bench-long place-global early-global check-floorplan-global ci
 
 # SRAM views
 $(KIT)/$(SRAM).lef $(KIT)/$(SRAM).lib &: flow/scripts/macros.tcl flow/withdrawn_macros.txt
@@ -232,11 +232,34 @@ check-withdrawn: synth
 	tclsh scripts/check_withdrawn.tcl $(FLOW_RESULTS)/1_2_yosys.v
 
 # Everything that the flow builds so far, with its checks
-all: function check-withdrawn place early check-floorplan
+all: function bench-long check-withdrawn place early check-floorplan
 
 # Function checks of the RTL and bench
 function:
 	signoff run signoff/fcal_port.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Loop initialization runs that stall for one return wait each, 7.5 ms of
+# simulated time, outside the sign-off bench, whose runs gate-level simulation
+# repeats. The build reads the SRAM model from the kit and the clock gate model
+# from tb/kit_cells.sv.
+BENCH_LONG = build/bench_long
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+$(BENCH_LONG)/bench: $(BENCH_RTL) $(BENCH_TB) tb/kit_cells.sv design.json
+	mkdir -p $(BENCH_LONG)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    -j 4 --Mdir $(BENCH_LONG)/obj --top-module fcal_port_tb -o bench -Irtl -Itb \
+	    $(SRAM_MODEL) tb/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) > $(BENCH_LONG)/build.log 2>&1
+	cp $(BENCH_LONG)/obj/bench $@
+
+bench-long: $(BENCH_LONG)/bench
+	$(BENCH_LONG)/bench +seed=1 +test=init_long +period_ns=12.549 > $(BENCH_LONG)/init_long.log 2>&1 || true
+	grep -E "phase:|CHECK FAIL|BENCH" $(BENCH_LONG)/init_long.log
+	! grep -q "BENCH FAIL" $(BENCH_LONG)/init_long.log
+	grep -qx "BENCH PASS" $(BENCH_LONG)/init_long.log
 
 # Flow through global placement, as CI runs it
 GLOBAL_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -734,11 +734,9 @@ Findings
        its own LIPs every 6.9 us without end. Every cable of 200 to 600 words
        did the same.
      - serious
-     - Both waits are the return wait, the longest LIP phase since the core
-       reset and 192 word times. A LIP phase without a starting run lasts
-       until the first LIP comes back, so the wait covers the round trip. A
-       LIP phase that has a starting run goes on until that run ends, so a
-       run that the ports between absorb is answered.
+     - Both waits are the return wait, since Z8 FC-AL's longest round trip
+       and 192 word times. A LIP phase that has a starting run goes on until
+       that run ends, so a run that the ports between absorb is answered.
      - ``+test=init``, the engine alone behind 200, 347 and 600 words of
        cable, started by CONTROL.enable and by CONTROL.init
    * - Z2
@@ -749,10 +747,11 @@ Findings
        its LIPs on the third's run, the second takes all of them as its own,
        and the third sends LIPs that no port answers.
      - serious
-     - Not mended by the count. The return wait ends the stall: the first
-       counts the third's run as ended and starts again, and the second's
-       count has emptied.
-     - ``+test=init``, the two hidden-start loops and the random loops
+     - Not mended by the count. The return wait ends the stall within
+       7.5 ms: the first counts the third's run as ended and starts again,
+       and the second's count has emptied.
+     - ``+test=init_long`` (``make bench-long``), the two hidden-start loops
+       and the random loops
    * - Z3
      - Two engines, 100 and 12 words of cable. CONTROL.init reaches the
        second in the word time in which its starting run ends, with its count
@@ -805,12 +804,12 @@ Findings
        more and a second start within one round trip, 9 to 20% never
        finished.
      - serious
-     - Not mended. A floor on the return wait at the longest round trip that
-       the plan allows would end it, but brings back stalls of that length
-       in Z2 to Z4. The plan states the case. In the review's model one
-       CONTROL.init write ended it in 19 of 141 cases, so no host recovery
-       is given.
-     - not covered by the bench
+     - The return wait is fixed at 398,630 word times, FC-AL's longest
+       round trip of 7.5 ms and 192 more, so it covers every wave of the
+       engine's whatever ended its LIP phases. The stalls of Z2 to Z4 now
+       last up to that long, and the plan states the bound.
+     - ``+test=init``, the case and its mirror; ``+test=init_long``, eight
+       random two-port loops
    * - Z9
      - The engine alone, round trip 363, CONTROL.init written again 250 word
        times into its LIP phase. Counted from that start, the LIP phase was
@@ -819,8 +818,7 @@ Findings
        times without end. Every write 193 to 363 word times after the first
        did the same.
      - serious
-     - A LIP phase is the whole run of LIPs sent, and a start inside it
-       continues it.
+     - The return wait no longer depends on the LIP phase (Z8).
      - not covered by a case of its own
 
 Raised and not changed

@@ -256,8 +256,7 @@ the loop end only when you start an initialization. Write CONTROL.init after
 a pcs reset that met a circuit (see Resets) and when the loop does not return
 the init frames (*fcal_port plan*, section Loop initialization, Limits). A
 stall in which one port sends LIPs that no port answers ends by itself after
-the return wait, the longest LIP phase since the core reset and 192 word
-times. A disable during initialization can leave the other ports waiting until an
+the return wait, 398,630 word times (7.5 ms). A disable during initialization can leave the other ports waiting until an
 initialization starts at one of them or CONTROL.enable is set again. Host
 software therefore waits for IRQ_STATUS bit 0 (init done) with a timer of its
 own.

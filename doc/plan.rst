@@ -394,13 +394,11 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
      count is set, not only cut, because a copy that a repeating port
      inserted into that run can have taken one of the later LIPs off.
    * When the return wait passes without a LIP sent, the count is set to 0.
-     The return wait is the longest LIP phase that the engine has had since
-     the core reset, in word times, and 192 more, at most 1,048,575. A LIP
-     phase is the whole run of LIPs that the engine sends, so a start inside
-     a LIP phase continues it. A LIP
-     phase without a starting run lasts until the first LIP comes back, so on
-     its own loop that phase is at least the round trip, and no wave of the
-     engine's takes longer than the wait to come back.
+     The return wait is 398,630 word times (7.50 ms). FC-AL's longest round
+     trip, half its default AL_TIME of 15 ms, is 398,438 word times at
+     53.125 MHz, and the 192 more cover the LIPs that ports add to a wave as
+     they pass it on. No wave of the engine's comes back later than that
+     after its last LIP, whatever ended its LIP phase.
    * A core reset sets it to 0, and a disable leaves it.
 
    A received LIP that finds the count at 0, outside the starting run, is another
@@ -410,8 +408,10 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    on after the LIP phase, the end of the run from the port before, therefore
    start nothing. The LIPs of ports that restarted on the engine's own LIPs
    come back within the count and start nothing either. An engine alone on
-   the loop, which receives only what it sent, finishes one initialization
-   for each start at any round trip under 1,048,575 word times. Two CONTROL.init
+   the loop, which receives only what it sent, and ports that all follow this
+   rule finish one initialization for each start at any round trip that
+   FC-AL allows, also where each LIP phase ends on another port's LIPs long
+   before the engine's own wave has come round. Two CONTROL.init
    writes within one round trip, or two copies inserted into one returning
    run, can still start it once more on its own words (*fcal_port design
    review*, rows Z5 and Z6). When a start takes effect, and what it clears,
@@ -517,25 +517,16 @@ Limits
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
-   * The return wait covers the loop's round trip once the engine has had a
-     LIP phase that ended on its own returning wave. Where every LIP phase
-     since the core reset ended early on another port's LIPs, as when two
-     engines are started within a round trip of each other, a round trip
-     longer than the longest of them and 192 word times can make the engine
-     take its returning wave as another port's restart, and two such engines
-     can start again without end (*fcal_port design review*, row Z8). No
-     host action is known to end this reliably: in the review's model of the
-     rule one CONTROL.init write ended it in 19 of 141 cases. The wait stops
-     at 1,048,575 word times (19.7 ms), above the 7.5 ms round trip that
-     FC-AL's default AL_TIME of 15 ms allows.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,
      which starts one here.
 
    The return wait of step 1 also ends the stalls that the LIP count alone
-   leaves, where one port sends LIPs that no port answers (*fcal_port design
-   review*, rows Z2 to Z4).
+   leaves, where one port sends LIPs that no port answers because a start was
+   hidden from the others (*fcal_port design review*, rows Z2 to Z4). Each
+   such stall lasts at most one return wait (7.50 ms), within FC-AL's
+   AL_TIME, and the loop then finishes.
 
 
 Buffer-to-buffer credit

@@ -87,9 +87,9 @@ taken as the first run of LIPs received after a start, when a LIP started the
 initialization or when that run arrives with the count at 0. Its LIPs take
 nothing off, the port sends LIP until it has ended, and its end sets the count
 to the LIPs sent since it began. The count stops at 1,048,575. It empties
-when the return wait passes after the last LIP sent, and a first run that goes
-on that long after the LIP phase counts as ended, as in the plan. A model
-port's return wait is its own longest LIP phase and 192 words. After an
+when the plan's return wait of 398,630 words passes after the last LIP sent,
+and a first run that goes on that long after the LIP phase counts as ended,
+as in the plan. After an
 initialization that a LIP started, the count of a model port holds its whole
 LIP phase, although the port after it absorbed those LIPs, until received LIPs
 take it down or the return wait empties it. A LIP of another port restarts
@@ -229,7 +229,10 @@ every run.
      - Every init frame the engine forwards or originates equals the
        received frame after the engine's own update. The engine forwards
        lower port names only. As master it sends each frame after the
-       previous one returned. Every init frame it has begun must leave
+       previous one returned, and it takes as returned only a frame whose SOF
+       reached ``pcs_data`` after the SOF of its own frame of that code in
+       this initialization left on ``ser_data``, by at least the cable delay
+       where a run sets one. Every init frame it has begun must leave
        whole, whatever the state does meanwhile, so a LIP or a SOF inside it,
        or a bad CRC, length, code or header, fails the run. A frame begun
        before the current initialization started, or before its LIP phase
@@ -244,13 +247,11 @@ every run.
        ``ser_data`` and ``pcs_data``. Every LIP sent raises both, the lower
        bound up to 1,048,575 and the upper bound up to 16 more. Both are set
        at the end of the first run, to the LIPs sent since it began less or
-       plus 16, and a core reset sets both to 0. The bench takes the return
-       wait from the engine's longest run of LIPs on ``ser_data`` in
-       initialization since the core reset, a start inside a run included. The
-       lower bound empties 160 words after the last LIP sent beyond that
-       run's length, and the upper bound 792 words after, since a committed
-       frame can lie inside a LIP phase ahead of its LIPs. The first run
-       counts as ended at the same two points. The upper bound takes
+       plus 16, and a core reset sets both to 0. The lower bound empties 32
+       words before the plan's return wait of 398,630 words has passed after
+       the last LIP on ``ser_data``, and the upper bound 32 words after it,
+       since the engine counts the wait a few slots ahead of ``ser_data``.
+       The first run counts as ended at the same two points. The upper bound takes
        nothing off in the first run, and the lower bound nothing in the
        first run after a start by LIP. A LIP on ``pcs_data`` may start the
        engine again once the first run may have ended and the lower bound is
@@ -295,6 +296,8 @@ Verilator build of this bench outside the sign-off command on the present
 RTL, with the twelve runs eight at a time. ``+seed`` sets the seed of the
 drawn cases of every run (default 1), and the times are those of
 ``+seed=1``. They vary by up to a few seconds with the load of the machine.
+``+test=init`` and ``+test=init_long`` were timed beside a layout run on 12
+cores, at about two thirds of the speed of an idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -447,22 +450,19 @@ drawn cases of every run (default 1), and the times are those of
        and then CONTROL.init with a port starting again 400 words later.
        Every start must finish within 400 us.
 
-       In the two hidden-start loops, X and Y (``RULE_PLAN``) follow the engine
-       behind 150 or 30 words of cable, with 20 words between X and Y and 10
-       after Y. CONTROL.init starts the loop. 400 words after the engine's
-       LIP phase CONTROL.init is written again, and Y's host starts Y
-       20 words later. Every port must finish within 60 us. Neither loop
-       does, as given under Open misses.
-
-       The last are 16 random runs, each with 2 or 3 ports on ``RULE_PLAN``
-       with random port names and cables of 0 to 120 words before, between
-       and after them. CONTROL.init starts each run, and one or two restarts
-       follow (CONTROL.init or a port's power-up) at random words within
-       L = 8 (cable words + ports + 20) + 200. Every port must finish within
-       4 L words. A hung loop is recovered by disabling the engine,
+       The last two loops start from a core reset with the cables empty and
+       IRQ_ENABLE at 1B: the engine and Q (``RULE_PLAN``), 490 words of
+       cable from ``ser_data`` to Q and 285 from Q to ``pcs_data``. The
+       engine is started by CONTROL.enable and Q by its host 240 words
+       later, so each LIP phase ends on the other's LIPs long before its own
+       wave has come round. In the mirror case Q starts first, the engine
+       240 words later, with 285 and 490 words of cable. Each loop must be up
+       within 1 ms and stay up for 100,000 core cycles, with no start beyond
+       the two, the engine master at AL_PA 01, IRQ_STATUS bit 0 set and bit
+       2 clear. A hung loop is recovered by disabling the engine,
        resetting the model ports, emptying the cables and setting
-       CONTROL.enable, so that the next run starts with every port up.
-     - 12.6
+       CONTROL.enable, so that the next case starts with every port up.
+     - 34
    * - ``+test=arbitration``
      - A higher-priority port winning while the engine arbitrates,
        hand-over between destinations with fairness on, with ``pcs_clk``
@@ -589,6 +589,47 @@ take 5, because they meet the framer's writes of their own beat.
      - 5
      - 5
 
+
+Loops that stall for a return wait
+==================================
+
+A start that a held LIP count hides from the other ports stalls the loop for
+up to one return wait, 7.5 ms, as the plan states. Runs that contain such
+stalls would make the sign-off command's gate-level simulations of the bench
+too long, so they form the run ``+test=init_long``, which ``make bench-long``
+builds with Verilator outside the sign-off command, with the kit's SRAM model
+and the clock gate model of ``tb/kit_cells.sv``, and runs at ``+seed=1``. It
+passes when its log holds ``BENCH PASS`` and no ``BENCH FAIL``. CI and
+``make signoff`` run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 8
+
+   * - Run (plusargs)
+     - What it checks
+     - Time (s)
+   * - ``+test=init_long``
+     - The two hidden-start loops, X and Y (``RULE_PLAN``) behind the engine
+       with 150 or 30 words of cable, 20 words between X and Y and 10 after
+       Y. CONTROL.init starts the loop. 400 words after the engine's LIP
+       phase CONTROL.init is written again, and Y's host starts Y 20 words
+       later. Every port must finish within 60 us and one return wait.
+
+       Then 16 random runs, each with 2 or 3 ports on ``RULE_PLAN`` with
+       random port names and cables of 0 to 120 words before, between and
+       after them. CONTROL.init starts each run, and one or two restarts
+       follow (CONTROL.init or a port's power-up) at random words within
+       L = 8 (cable words + ports + 20) + 200. Every port must finish within
+       4 L words and one return wait.
+
+       Then 8 random loops of the engine and Q from a core reset, as the last
+       two loops of ``+test=init``, with 300 to 600 words of cable from the
+       port started first to the other, 150 to 450 back, and the second start
+       drawn within one round trip. The first port is drawn too. Each loop
+       must be up within 1 ms and stay up for 100,000 core cycles with no
+       further start. A hung loop is recovered as in ``+test=init``.
+     - 123
 
 Open misses
 ===========
@@ -793,7 +834,8 @@ Options for debugging
    * - ``+trace_from_ns=T +trace_to_ns=T``
      - prints every word on ``pcs_data`` and ``ser_data`` in that window
    * - ``+watchdog_us=T``
-     - watchdog time (default 3,000 us, and 10,000 us in ``+test=init``)
+     - watchdog time (default 3,000 us, 10,000 us in ``+test=init`` and
+       150,000 us in ``+test=init_long``)
 
 Each kind of failure is printed three times and then only counted. The count
 of the rest is printed before the verdict.

@@ -56,7 +56,8 @@ module loop_init
   localparam logic [3:0] LIP_WORDS = 4'd12;
   localparam logic [2:0] GAP_WORDS = 3'd6;
   localparam int LIP_CREDIT_BITS = 20;
-  localparam logic [19:0] LIP_MARGIN_WORDS = 20'd192;
+  // FC-AL's longest round trip (7.5 ms, half the default AL_TIME) in word times, and 192 more
+  localparam logic [19:0] LIP_RETURN_WORDS = 20'd398630;
   localparam logic [31:0] OS_ARB_F0 = {OS_ARB_HI, ALPA_ARB_FILL, ALPA_ARB_FILL};
 
   typedef enum logic [1:0] {
@@ -135,9 +136,6 @@ module loop_init
   logic        lip_foreign;
   logic [LIP_CREDIT_BITS-1:0] lip_run_sent;
   logic [19:0] lip_quiet;
-  logic [19:0] lip_phase_words;
-  logic [19:0] lip_longest;
-  logic [19:0] lip_wait;
   logic        lip_expire;
   logic        lip_unanswered;
   logic        lip_stranger;
@@ -449,12 +447,10 @@ module loop_init
   // LIPs of the ports that restart on it. A received LIP takes one off, except in the run that
   // started an initialization by LIP, which is the port before's and not an answer. At the end of
   // the LIPs that began the initialization, exactly the LIPs sent since that run began can still
-  // come back. A LIP phase without a starting run lasts until the first LIP comes back, so the
-  // longest LIP phase is at least the loop's round trip, and after that long and LIP_MARGIN_WORDS
-  // more without a LIP sent none can.
+  // come back. No wave of the engine's comes back later than LIP_RETURN_WORDS after its last LIP.
   assign lip_own = rx_lip && lip_credit != '0 && !lip_foreign;
   assign lip_run_end = initializing && rx_other && lip_seen && !restart_armed;
-  assign lip_expire = word_step && lip_quiet + 20'd1 == lip_wait && !lip_sent;
+  assign lip_expire = word_step && lip_quiet + 20'd1 == LIP_RETURN_WORDS && !lip_sent;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -481,26 +477,6 @@ module loop_init
     end
   end
 
-  // longest LIP phase since the core reset
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      lip_phase_words <= 20'd0;
-      lip_longest <= 20'd0;
-    end else begin
-      // A start inside a LIP phase continues it, so a phase is the whole run of LIPs sent.
-      if (!initializing || tx_phase != TX_LIP) begin
-        lip_phase_words <= 20'd0;
-      end else if (word_step && lip_phase_words != 20'hFFFFF) begin
-        lip_phase_words <= lip_phase_words + 20'd1;
-      end
-      if (lip_phase_words > lip_longest) begin
-        lip_longest <= lip_phase_words;
-      end
-    end
-  end
-
-  assign lip_wait = lip_longest > 20'hFFFFF - LIP_MARGIN_WORDS ? 20'hFFFFF : lip_longest + LIP_MARGIN_WORDS;
-
   // Mark the run that started an initialization by LIP, or that is arriving at a start with no LIP
   // of the engine's own on the loop, and count the LIPs sent since the starting run began.
   always_ff @(posedge clk or negedge reset_n) begin
@@ -525,9 +501,9 @@ module loop_init
   // Restart on the second LIP in a run that finds no own LIP on the loop, once the LIPs that began
   // this initialization have ended, that is after a LIP and then a word that is neither a LIP, a
   // code violation nor a fill word that the elasticity buffer inserted. A run that goes on for
-  // lip_wait after the LIP phase never received the engine's LIPs, so it restarts too.
+  // LIP_RETURN_WORDS after the LIP phase never received the engine's LIPs, so it restarts too.
   // Waiting for a second LIP keeps an inserted copy at the end of an own run from restarting.
-  assign lip_unanswered = tx_phase != TX_LIP && lip_quiet >= lip_wait;
+  assign lip_unanswered = tx_phase != TX_LIP && lip_quiet >= LIP_RETURN_WORDS;
   assign lip_stranger = initializing && rx_lip && !lip_own && (restart_armed || lip_unanswered);
   assign lip_restart = lip_stranger && lip_stray;
 

@@ -64,6 +64,7 @@ step corners make insertion-corners
 step scan make scan-shift
 step four_state make four-state
 step views make views
+step bench_long make bench-long
 
 # Result of the sign-off command
 wait "$command_pid"

@@ -19,9 +19,9 @@ package fcal_loop;
 
   localparam int LIP_COUNT_MAX = 1048575;
   localparam int LIP_COUNT_MAX_EARLIER = 65535;
-  // The plan's count empties, and a first run counts as ended, this many word times past the
-  // longest LIP phase since a reset without a LIP sent.
-  localparam int LIP_MARGIN_WORDS = 192;
+  // The plan's count empties, and a first run counts as ended, this many word times after the
+  // last LIP sent: FC-AL's longest round trip of 7.5 ms and 192 more.
+  localparam int LIP_RETURN_WORDS = 398630;
 
   // One other port on the loop. It handles one word per word time and returns the word it
   // transmits, so a chain of them stands for the loop segment between ser and pcs.
@@ -88,8 +88,6 @@ package fcal_loop;
     int stray_lips;
     int sent_in_run;
     int quiet_words = 1 << 20;
-    int phase_words;
-    int longest_phase;
     int al_time_left;
     int starts;
     int lips_received;
@@ -295,7 +293,7 @@ package fcal_loop;
       end
 
       // End a first run that outlasts the wait after the LIP phase. The count is 0 by then.
-      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= longest_phase + LIP_MARGIN_WORDS) first_run = 2;
+      if (lip && in_init() && first_run == 1 && state != ST_INIT_LIP && quiet_words >= LIP_RETURN_WORDS) first_run = 2;
 
       if (lip && !in_init()) begin
         start_init();
@@ -374,13 +372,9 @@ package fcal_loop;
         default: plan_rule(kind);
       endcase
       if (restart_pending && !tx_in_frame) lip_start();
-      if (state != ST_INIT_LIP) phase_words = 0;
       case (state)
         ST_REPEAT: out = in;
         ST_INIT_LIP: begin
-          // A start inside a LIP phase continues it.
-          phase_words++;
-          if (phase_words > longest_phase) longest_phase = phase_words;
           if (kind == KIND_LIP) lip_seen = 1;
           if (tx_frame_words.size() > 0) out = tx_frame_words.pop_front();
           else begin
@@ -410,7 +404,7 @@ package fcal_loop;
       end else if (quiet_words < 1 << 20) begin
         quiet_words++;
         // Empty the count once the wait has passed without a LIP sent.
-        if (quiet_words == longest_phase + LIP_MARGIN_WORDS && restart_rule == RULE_PLAN) lip_credit = 0;
+        if (quiet_words == LIP_RETURN_WORDS && restart_rule == RULE_PLAN) lip_credit = 0;
       end
       if (out_kind == KIND_SOF) tx_in_frame = 1;
       if (out_kind == KIND_EOF) tx_in_frame = 0;

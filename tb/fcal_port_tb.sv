@@ -263,13 +263,14 @@ module fcal_port_tb;
   bit circuit_tail = 0;
   int circuit_tail_frames = 0;
   int own_init_sofs = 0;
+  // SOF times on ser of the DUT's own init frames of this initialization, by code, and the least
+  // loop delay that a returned frame must have taken
+  realtime init_sent_time [8];
+  real init_loop_min_ns = 0.0;
   int ser_lips = 0;
-  // Word times on ser_data since the DUT's last LIP, and its longest run of LIPs since a core reset.
-  // The plan's wait is the longest LIP phase and 192 words. A committed frame can lie inside a LIP
-  // phase ahead of its LIPs, so the wait is certain only 600 words later.
+  // Word times on ser_data since the DUT's last LIP. The plan's return wait is counted from the
+  // same LIP inside the DUT, a few slots earlier.
   int ser_quiet = 1 << 20;
-  int ser_lip_run = 0;
-  int ser_longest_run = 0;
   // good init frames received in initialization other than the DUT's own LISM
   int init_other_frames = 0;
   bit outside_check = 0;
@@ -699,6 +700,7 @@ module fcal_port_tb;
     init_own_lism = 0;
     init_forward.delete();
     foreach (init_returned[i]) init_returned[i] = null;
+    foreach (init_sent_time[i]) init_sent_time[i] = -1.0;
     dut_rules.port_name = dut_name;
     dut_rules.hard = dut_alpa_config[8];
     dut_rules.hard_alpa = dut_alpa_config[7:0];
@@ -781,6 +783,12 @@ module fcal_port_tb;
         init_lower_seen = 1;
         init_forward.push_back(f);
       end
+      return;
+    end
+    // A frame that left before the DUT sent this initialization's frame of its code is not that
+    // frame returned.
+    if (init_master && (init_sent_time[p[0][18:16]] < 0 || f.start_time < init_sent_time[p[0][18:16]] + init_loop_min_ns)) begin
+      note($sformatf("%s received as master is not the one sent in this initialization", init_name(p[0])));
       return;
     end
     if (init_master) init_returned[p[0][23:16]] = f;
@@ -1030,8 +1038,8 @@ module fcal_port_tb;
       init_foreign_lips_run = 0;
     end
     if (kind != KIND_VIOLATION) pcs_lip_run = kind == KIND_LIP;
-    armed = init_restart_armed || (init_lip_over && ser_quiet >= ser_longest_run + 792);
-    armed_maybe = init_restart_maybe || (init_lip_over && ser_quiet >= ser_longest_run + 160);
+    armed = init_restart_armed || (init_lip_over && ser_quiet >= LIP_RETURN_WORDS + 32);
+    armed_maybe = init_restart_maybe || (init_lip_over && ser_quiet >= LIP_RETURN_WORDS - 32);
     foreign = kind == KIND_LIP && lip_credit_high == 0 && armed;
     if (kind == KIND_LIP && lip_credit_low > 0 && !(init_by_lip && !init_restart_maybe)) lip_credit_low--;
     if (kind == KIND_LIP && lip_credit_high > 0 && init_restart_maybe) lip_credit_high--;
@@ -1271,16 +1279,13 @@ module fcal_port_tb;
       if (lip_credit_high < LIP_COUNT_MAX + 16) lip_credit_high++;
       ser_lips++;
       ser_quiet = 0;
-      if (dut_enabled && dut_phase == PHASE_INIT) ser_lip_run++;
-      if (ser_lip_run > ser_longest_run) ser_longest_run = ser_lip_run;
     end else if (ser_quiet < 1 << 20) begin
       ser_quiet++;
-      ser_lip_run = 0;
     end
 
     // Empty the counts after the wait, the low count some words early.
-    if (ser_quiet == ser_longest_run + 160) lip_credit_low = 0;
-    if (ser_quiet == ser_longest_run + 792) lip_credit_high = 0;
+    if (ser_quiet == LIP_RETURN_WORDS - 32) lip_credit_low = 0;
+    if (ser_quiet == LIP_RETURN_WORDS + 32) lip_credit_high = 0;
 
     // Take LIPs after a LIP phase that ended before the CONTROL write was acknowledged, within one
     // init frame, as the write's LIP phase. Bit 2 may then be set, since a LIP can have started
@@ -1326,6 +1331,7 @@ module fcal_port_tb;
       if (ser_in_frame && ser_frame_own) fail("DUT started a frame inside one it was sending");
       ser_frame = new();
       ser_frame.sof = w;
+      ser_frame.start_time = $realtime;
       ser_in_frame = 1;
       ser_frame_phase = dut_phase;
       // Frames that the DUT sends in initialization are its own once its LIP phase has begun, and
@@ -1343,7 +1349,11 @@ module fcal_port_tb;
       return;
     end
     if (ser_in_frame) begin
-      if (kind == KIND_DATA) ser_frame.data.push_back(w[31:0]);
+      if (kind == KIND_DATA) begin
+        ser_frame.data.push_back(w[31:0]);
+        if (ser_frame.data.size() == 7 && ser_frame_own && ser_frame_phase == PHASE_INIT && w[31:24] == 8'h11)
+          init_sent_time[w[18:16]] = ser_frame.start_time;
+      end
       else if (kind == KIND_EOF) begin
         ser_frame.eof = w;
         ser_frame.closed = 1;
@@ -2116,8 +2126,6 @@ module fcal_port_tb;
     lip_credit_low = 0;
     lip_credit_high = 0;
     ser_quiet = 1 << 20;
-    ser_lip_run = 0;
-    ser_longest_run = 0;
     disable_write_open = 0;
     expect_rx_frames = 0;
     expect_tx_frames = 0;
@@ -2682,6 +2690,11 @@ module fcal_port_tb;
   // ------------------------------------------------------------------------------------------
   // restarts in INITIALIZING with other ports of each restart rule
 
+  // the plan's return wait in ns, one word time for every slot in which the DUT sends
+  function automatic real return_wait_ns();
+    return LIP_RETURN_WORDS * 1.5 * core_period;
+  endfunction
+
   task automatic wait_loop_up(string what, real limit_ns, output bit up);
     realtime deadline;
     deadline = $realtime + limit_ns;
@@ -2778,12 +2791,26 @@ module fcal_port_tb;
     while (ports.size() > base) void'(ports.pop_back());
     long_loop_plan(3);
     while (ports.size() > base) void'(ports.pop_back());
+    two_plan_starts(0, 1);
+    while (ports.size() > base) void'(ports.pop_back());
+  endtask
+
+  // Loops in which a start can stall for one return wait, 7.5 ms each, run apart from the others
+  task automatic test_loop_init_long();
+    int base;
+    if (!$test$plusargs("watchdog_us")) watchdog_us = 150000.0;
+    start_clocks_and_reset();
+    configure(64'h1000_0000_0000_0000, 9'h000, 16'h0000, 1);
+    base = ports.size();
     held_count_hides_start(150);
     while (ports.size() > base) void'(ports.pop_back());
     held_count_hides_start(30);
     while (ports.size() > base) void'(ports.pop_back());
     random_restarts();
     while (ports.size() > base) void'(ports.pop_back());
+    two_plan_starts(2, 9);
+    while (ports.size() > base) void'(ports.pop_back());
+    check_counters("long loop initialization");
   endtask
 
   // P1 restarts after the DUT's LISM has reached it, so the DUT's count may still hold LIPs that
@@ -3336,6 +3363,108 @@ module fcal_port_tb;
     wait_pcs_words(80);
   endtask
 
+  // The DUT and one port of the plan's rule, both from a core reset, the port started by its host
+  // within a round trip of the DUT. Each LIP phase ends on the other's LIPs, long before its own
+  // wave has come round. Neither may take the other's answer to its LIPs as a restart, and the
+  // DUT as master may take only the frames of this initialization as returned.
+  task automatic two_plan_starts(int first_run, int last_run);
+    loop_port cable;
+    loop_port other;
+    int base;
+    int out_words;
+    int back_words;
+    int delay;
+    bit dut_first;
+    string first_name;
+    string second_name;
+    int restarts;
+    int other_starts;
+    longint begin_word;
+    bit up;
+    string what;
+    base = ports.size();
+    for (int run = first_run; run <= last_run; run++) begin
+      // Take the case drawn in the review and its mirror, with the DUT started second, then random
+      // cables, order and start points.
+      if (run <= 1) begin
+        dut_first = run == 0;
+        out_words = dut_first ? 490 : 285;
+        back_words = dut_first ? 285 : 490;
+        delay = 240;
+      end else begin
+        dut_first = $urandom_range(0, 1);
+        out_words = $urandom_range(300, 600);
+        back_words = $urandom_range(150, 450);
+        if (!dut_first) begin
+          delay = out_words;
+          out_words = back_words;
+          back_words = delay;
+        end
+        delay = $urandom_range(0, out_words + back_words + 16);
+      end
+      second_name = dut_first ? "Q" : "DUT";
+      first_name = dut_first ? "the DUT" : "Q";
+      what = $sformatf("two plan ports from a core reset, %0d and %0d words of cable, %s started %0d words after %s",
+                       out_words, back_words, second_name, delay, first_name);
+      note({"phase: ", what});
+      while (ports.size() > base) void'(ports.pop_back());
+      cable = add_port("cable", 64'h0, 8'h00);
+      cable.active = 0;
+      cable.cable_words = out_words;
+      other = add_port("Q", 64'h2000_0000_0000_0B01, 8'h00);
+      other.hard = 0;
+      other.lism_wait = 1;
+      other.cable_words = back_words;
+
+      // Reset, and let the cables fill with IDLE before the start.
+      apply_resets(1, 1, 1, RESET_NS);
+      core_wait(10);
+      configure(64'h1000_0000_0000_0000, 9'h000, 16'h0000, 1);
+      reg_write_word(A_IRQ_ENABLE, 32'h1B);
+      wait_pcs_words(out_words + back_words + 100);
+      reg_write_word(A_IRQ_STATUS, 32'h1F);
+      irq_must = 5'b0;
+      irq_may = 5'b0;
+      init_loop_min_ns = 0.9 * (out_words + back_words) * pcs_period;
+      restarts = init_restarts;
+
+      // Start both, then hold the loop for 100,000 core cycles.
+      begin_word = pcs_word_count;
+      if (dut_first) begin
+        write_control({29'h0, dut_fairness, 2'b01});
+        other.power_up_at = other.word_count + delay;
+      end else begin
+        other.start_init();
+        wait_pcs_words(delay);
+        write_control({29'h0, dut_fairness, 2'b01});
+      end
+      wait_loop_up(what, 1000000.0, up);
+      note($sformatf("%s: loop %0s in %.1f us, DUT started again %0d times, Q started %0d times", what, up ? "up" : "hung",
+                     (pcs_word_count - begin_word) * pcs_period / 1000.0, init_restarts - restarts, other.starts));
+      other_starts = other.starts;
+      if (up) begin
+        core_wait(100000);
+        if (dut_phase == PHASE_INIT || other.in_init() || !other.loop_up)
+          fail($sformatf("%s: loop started again without a new start (DUT %s, Q %s)", what, dut_phase.name(), other.state.name()));
+      end
+      if (init_restarts != restarts) fail($sformatf("%s: DUT started again %0d times", what, init_restarts - restarts));
+      // Q starts once more where the DUT's LIPs reach it before its host starts it. Started first,
+      // Q starts once.
+      if (other.starts > 2 || (other.starts == 2 && (!dut_first || delay < out_words - 8))
+          || (other.starts == 1 && dut_first && delay > out_words + 24))
+        fail($sformatf("%s: Q started %0d times", what, other.starts));
+      if (up && (!dut_master || dut_alpa != 8'h01))
+        fail($sformatf("%s: DUT took %02h, master %0d, expected 01 as master", what, dut_alpa, dut_master));
+      reg_expect(A_IRQ_STATUS, 32'h1, 32'h5, {what, ": IRQ_STATUS init done and no LIP"});
+      reg_expect(A_STATUS, 32'h100, 32'h100, {what, ": STATUS loop_up"});
+      init_loop_min_ns = 0.0;
+      if (!up) recover_loop(what);
+    end
+    reg_write_word(A_IRQ_ENABLE, 32'h1F);
+    while (ports.size() > base) void'(ports.pop_back());
+    wait_pcs_words(80);
+  endtask
+
   // X after the DUT ends its LIP phase when the DUT's long run has passed, so its count holds the
   // whole run, which Y absorbed. The DUT's host then starts it again and Y's host starts Y 20 words
   // later. Y's run reaches the DUT after its first LIP, with its count above 0, so the DUT takes
@@ -3374,7 +3503,8 @@ module fcal_port_tb;
     write_control({29'h0, dut_fairness, 2'b11});
     wait_pcs_words(20);
     starter.start_init();
-    wait_loop_up(what, 60000.0, up);
+    // Only the return wait ends Y's run.
+    wait_loop_up(what, 60000.0 + return_wait_ns(), up);
     note($sformatf("%s: DUT started again %0d times, loop %0s, X count %0d, Y sent %0d LIPs", what, init_restarts - restarts,
                    up ? "up" : "hung", holder.lip_credit, starter.lip_sent));
     expect_lip_interrupt(what);
@@ -3459,7 +3589,8 @@ module fcal_port_tb;
         if (who[i] == count) write_control({29'h0, dut_fairness, 2'b11});
         else others[who[i]].start_init();
       end
-      wait_loop_up(what, 4.0 * length * 1.5 * core_period, up);
+      // A start that a held count hides stalls the loop for up to one return wait.
+      wait_loop_up(what, 4.0 * length * 1.5 * core_period + return_wait_ns(), up);
       note($sformatf("random run %0d: DUT started %0d times, loop %0s", run, init_restarts - restarts + 1, up ? "up" : "hung"));
       expect_lip_interrupt(what);
       if (!up) recover_loop(what);
@@ -4687,6 +4818,15 @@ module fcal_port_tb;
     if (test_name == "init") begin
       test_known = 1;
       test_loop_init();
+      finish_run();
+    end
+  end
+
+  initial begin : run_init_long
+    wait (test_go);
+    if (test_name == "init_long") begin
+      test_known = 1;
+      test_loop_init_long();
       finish_run();
     end
   end
