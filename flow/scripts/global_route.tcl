@@ -5,8 +5,13 @@ source flow/scripts/padding.tcl
 # Reduce layer capacity
 # Set here rather than at the floorplan, because the placer reads these too
 # and, on a flat block with SRAMs, inflated cells by half and overflowed.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# At 0.45 and 0.35 on met1 and met2 the incremental route after design repair
+# stopped on one gcell over capacity (GRT-0232) among the loop-initialization
+# buffer's flops and gates, in run release_13a and in a trial of 0.05 on met3
+# and met4. At 0.40 and 0.30 the whole stage ran with no overflow on the same
+# clock tree.
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
