@@ -421,3 +421,12 @@ Dashes are stages the run did not reach.
      - 63 after 30 extra iterations, at ``tx_buffer_bank0``'s read-data pins
      - --
      - 32,739 synthesized cells; tree insertion 3.182 ns at ss with placement estimates
+   * - release_13a, grtA and grtB (trials)
+     - ``release_13a.rst``
+     - ``make signoff`` on a clean clone of ff8845b: stopped in global routing after design repair (GRT-0232), nothing judged; trials of the layer reserve on its tree
+     - --
+     - --
+     - --
+     - 0 after 31 extra iterations, then 1 after design repair; grtA 0 in every incremental route
+     - --
+     - 32,835 synthesized cells; tree insertion 3.380 ns at ss with placement estimates
