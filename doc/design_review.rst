@@ -26,7 +26,10 @@ from a review of its first mend, which had no wait, given only the
 requirements and the plan, with cases run on a scratch model of the rule as
 the plan states it. Z8 and Z9 come from a review of the return wait that
 followed, given only the requirements and the plan, with cases run on a
-scratch model of the rule.
+scratch model of the rule. AA1 to AA6 come from a review of the fixed return
+wait that mends Z8, given only the requirements and the plan, with 13 cases
+worked at the full return wait and 2,000 random loops of 2 to 4 ports run on
+a scratch model of the rule with the wait scaled to 3,192 word times.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -820,6 +823,79 @@ Findings
      - serious
      - The return wait no longer depends on the LIP phase (Z8).
      - not covered by a case of its own
+   * - AA1
+     - Three ports, cables of 1,000, 100,000 and 100,000 words (round trip
+       201,000). CONTROL.init at the first at 0 and again at 410,000, in the
+       LISM phase, and at the second at 599,000. The second holds a count of
+       about 201,000 and hides the first's new LIPs, and its own start ends
+       its LIP phase at once on the first's run, which the third's count
+       hides. The first sends LIPs for 787,682 word times, 1.98 return waits,
+       against the one return wait that the plan stated. In the random loops
+       189 of 2,000 stalls were longer than one return wait, up to 2.61 with
+       two starts during the stall.
+     - moderate
+     - Not mended. The stall ends by itself and the loop finishes. Over
+       4,000 random loops of the same model every stall ended within one
+       return wait and three round trips after the last start (at most 2.73
+       round trips were needed), and the plan states that bound (Limits).
+     - ``+test=init_long``, the hidden-start loops (one return wait each)
+   * - AA2
+     - Three ports, 66,000 words of cable each. CONTROL.init at the first at
+       0 and again at 205,000, while the answer to its first LIPs still
+       arrives. The second port's count hides the new LIPs, the new LIP phase
+       ends after 13 LIPs, and the LISM that the first sent before the second
+       start comes back after it and makes it master. In a two-port loop with
+       starts at 0, 3,034, 7,381 and 7,932 a master took the LIFA of its
+       abandoned initialization as its returned LIFA. 36 of 600 random loops
+       did this, each with the lowest name as master and a finished loop.
+     - serious
+     - Not mended. A frame of an abandoned initialization can be taken as the
+       present one's where a held count shortens a LIP phase, and a port that
+       joined after that frame passed would not be in its bitmaps. Marking
+       the master's frames with the number of its start needs the
+       forwarders to keep that mark, and no mark exists. The plan states the
+       case (Limits).
+     - ``+test=init`` and ``+test=init_long`` fail a master that takes a frame
+       whose SOF arrived before its own frame of that code left, or within
+       the cables' delay of it; no case of the bench reaches AA2
+   * - AA3
+     - Three ports, 212, 600 and 530 words of cable, and a run of 12 LIPs put
+       on the loop by a port. Each port that passes a run on ends its LIPs
+       some words after that run, and a fill word that the elasticity buffer
+       inserted does not end a run, so the run comes back longer than the
+       count, and a port starts once more.
+     - moderate
+     - Not mended. The loop finishes after the extra start. The plan states
+       it beside Z6.
+     - not covered by the bench
+   * - AA4
+     - A LIP that starts an initialization while an init frame is sent takes
+       effect at that frame's EOF. The rule did not say when a starting run
+       that ended during that wait ends, and a model that waited for an end
+       that had passed sent LIPs without end.
+     - minor
+     - Such a run ends at the first word after the start that is not a LIP,
+       and the plan says so.
+     - not covered by a case of its own
+   * - AA5
+     - The end of the starting run, which sets the count, and the return
+       wait, which empties it, can fall in one word time, and the plan did
+       not give their order. Step 4 did not say that a returned frame counts
+       only with the code of the frame that the master sent.
+     - minor
+     - The end of the run wins, and a returned frame must carry the code of
+       the master's last frame. The plan says both.
+     - not covered by a case of its own
+   * - AA6
+     - A neighbour whose word clock is 200 ppm fast gains about 80 words on
+       the elasticity buffer over one return wait of LIPs, and LIPs are never
+       deleted, so a run of LIPs longer than about 30,000 words overflows the
+       buffer, drops LIPs and sets IRQ_STATUS bit 4.
+     - moderate
+     - Not mended. A stall of up to the bound of Limits is such a run, and
+       what the dropped LIPs do to the loop was not worked through. The plan
+       states it.
+     - not covered by the bench
 
 Raised and not changed
 ======================

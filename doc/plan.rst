@@ -400,6 +400,8 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
      they pass it on. No wave of the engine's comes back later than that
      after its last LIP, whatever ended its LIP phase.
    * A core reset sets it to 0, and a disable leaves it.
+   * Where the end of the starting run and the return wait fall in one word
+     time, the end of the run sets the count.
 
    A received LIP that finds the count at 0, outside the starting run, is another
    port's, and the second such LIP in one run starts initialization again. The
@@ -414,7 +416,13 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    before the engine's own wave has come round. Two CONTROL.init
    writes within one round trip, or two copies inserted into one returning
    run, can still start it once more on its own words (*fcal_port design
-   review*, rows Z5 and Z6). When a start takes effect, and what it clears,
+   review*, rows Z5 and Z6). A port that passes a run on ends its LIPs some
+   words after that run has ended, and inserted fill words do not end a run,
+   so a run that passes several ports can come back longer than the count
+   and start a port once more (row AA3). Where a LIP that starts an
+   initialization waits for an init frame's EOF, a starting run that ended
+   during the wait ends at the first word after the start that is not a
+   LIP. When a start takes effect, and what it clears,
    is given in Start timing and What a start clears.
 2. The port then sends its own LISM frame (port name from PORT_NAME)
    repeatedly and examines the LISM frames it receives. One with a lower port
@@ -433,7 +441,8 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    to return. It then builds LIPA, LIHA, LISA, LIRP (offset 0, all AL_PA bytes
    FF) and LILP (the returned LIRP content) in turn from the frame returned in
    its buffer, each after the previous one has returned, and sends IDLE
-   between them. When LILP returns it sends CLS.
+   between them. A frame counts as returned only when it carries the code of
+   the frame that the master sent last. When LILP returns it sends CLS.
 5. A port that is not master repeats the closing CLS one step after receiving
    it and enters MONITORING. The master absorbs its returning CLS and enters
    MONITORING.
@@ -494,7 +503,8 @@ Start timing
    initialization (in INITIALIZING, one from another port as step 1 gives)
    start one initialization, and IRQ_STATUS bit 2 is set. When the two come within a few core cycles of
    each other, the outcome is free: either may start the initialization, and
-   bit 2 may or may not be set.
+   bit 2 may or may not be set. The same holds for a write of 1 to
+   CONTROL.enable that takes effect while LIPs arrive.
 
 What a start clears
    Everything that an initialization builds is cleared when the new
@@ -517,6 +527,17 @@ Limits
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
+   * A loop master can take a frame of an initialization that was abandoned
+     for a new start as its returned frame, where a held LIP count (below)
+     ends its new LIP phase before that frame has come back. The review's
+     model found this after two starts within a round trip, with the right
+     master and a finished loop each time, but a port that joined after the
+     frame passed would be missing from its bitmaps (*fcal_port design
+     review*, row AA2). No frame carries a mark of its initialization.
+   * A run of LIPs longer than about 30,000 words from a neighbour whose word
+     clock is 200 ppm fast overflows the elasticity buffer, which deletes no
+     LIP, and sets IRQ_STATUS bit 4 (row AA6). A stall (below) can be such a
+     run.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,
@@ -524,9 +545,12 @@ Limits
 
    The return wait of step 1 also ends the stalls that the LIP count alone
    leaves, where one port sends LIPs that no port answers because a start was
-   hidden from the others (*fcal_port design review*, rows Z2 to Z4). Each
-   such stall lasts at most one return wait (7.50 ms), within FC-AL's
-   AL_TIME, and the loop then finishes.
+   hidden from the others (*fcal_port design review*, rows Z2 to Z4). Such a
+   stall ends by itself, and the loop then finishes. A start during a stall
+   can make it longer. In the review's model of the rule, over 4,000 random
+   loops of 2 to 4 ports, every stall ended within one return wait and three
+   round trips after the last start (row AA1), which is 30 ms on the longest
+   loop that FC-AL allows, well within its LP_TOV of 2 s.
 
 
 Buffer-to-buffer credit

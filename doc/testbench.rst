@@ -634,13 +634,14 @@ passes when its log holds ``BENCH PASS`` and no ``BENCH FAIL``. CI and
 Open misses
 ===========
 
-Every run ends with ``BENCH PASS`` on the present RTL, and ``+test=init`` also
-at ``+seed=2``, ``+seed=3`` and ``+seed=5``. At ``+seed=4`` one check of a
-drawn loop fails, and the cause was not found::
+Every run ends with ``BENCH PASS`` on the present RTL, and ``+test=init_long``
+also at ``+seed=2`` to ``+seed=5``. The earlier form of ``+test=init``, which
+held the random restart runs, failed one check of a drawn loop at ``+seed=4``
+on the RTL before the fixed return wait ("IRQ_STATUS bit 2 set with no LIP
+start", random run 13, 2 ports), and the cause was not found. The draws have
+changed since, and that loop is not drawn again.
 
-  CHECK FAIL random run 13, 2 ports (cables 42 23 106 0, restart by R1 at 301 words, by DUT at 428): IRQ_STATUS bit 2 set with no LIP start
-
-These results come from a Verilator build of the bench outside the sign-off
+These results come from Verilator builds of the bench outside the sign-off
 command on the present RTL.
 
 In the hidden-start loops the engine's first LIP phase lasts a round trip. X
@@ -649,11 +650,11 @@ run, X sends LIP until that run has ended, so X's count holds about 200 LIPs
 that Y absorbed. The engine's host starts it again 400 words after its LIP
 phase, and Y's host starts Y 20 words later. X takes the engine's new LIPs off
 its count, so no LIP reaches Y at first, and only the return wait ends the
-stall: X's count empties and the engine counts Y's run as ended. With 150 words
-of cable the loop is up 46.7 us after the second CONTROL.init, and Y has sent
-154 LIPs. The count of LIPs that a port after absorbed is a weakness of the
-plan's rule, which the return wait bounds but does not remove
-(*fcal_port design review*, rows Z2 and Z3).
+stall: X's count empties and the engine counts Y's run as ended. Y sends
+398,862 LIPs with 150 words of cable and 398,742 with 30 before the loop is
+up, one return wait each. The count of LIPs that a port after absorbed is a
+weakness of the plan's rule, which the return wait bounds but does not remove
+(*fcal_port design review*, rows Z2, Z3 and AA1).
 
 In the last long FC-AL loop P2 starts again 400 words after CONTROL.init and P1
 1,500 words after it. The engine's count holds the LIPs of a LIP phase that P1
@@ -796,24 +797,30 @@ and ``+test=arbitration`` fails on "DUT arbitrated before an IDLE came by since
 its last circuit (fairness)" right after the stop and on the order of the
 circuits.
 
-The restart checks and the long loops were seen to fail on
-``loop_init_expiry.patch``, in which the LIP count empties 192 word times
-after the last LIP sent, a starting run ends 192 word times after the LIP
-phase and the LIP phase does not wait for the starting run. The patch turns
-the present ``loop_init`` into that of 2031f45, and with the present bench
-``+test=init`` then ends with 106 failed checks. The LIP phase check fails first in the
-restart chain on ``RULE_EARLIER`` ports ("DUT ended its LIP phase while the
-run that started the initialization was still arriving"), and the restart
-check fails in the held-count loops with a model port started twice ("DUT
-started initialization again on a LIP that its count takes as its own").
-Alone behind 347 words of cable the engine starts again on its own returning
-LIPs 10.67 us after the write of CONTROL.enable, and then every 6.89 us
-without finishing::
+The restart checks and the long loops were seen to fail on two patches of
+``loop_init``, each run with ``+test=init`` at ``+seed=1`` in a Verilator build
+outside the sign-off command. ``loop_init_expiry.patch`` turns it into the
+``loop_init`` of 2031f45, in which the LIP count empties 192 word times after
+the last LIP sent, a starting run ends 192 word times after the LIP phase and
+the LIP phase does not wait for the starting run. The run ends with 99 failed
+checks. The LIP phase check fails first, in the restart chain on
+``RULE_EARLIER`` ports ("DUT ended its LIP phase while the run that started
+the initialization was still arriving"), and alone behind 347 words of cable
+the engine starts again on its own returning LIPs without finishing::
 
   CHECK FAIL alone, 347 words of cable, CONTROL.enable: loop not up within 400 us (DUT PHASE_INIT, 142 restarts)
   CHECK FAIL alone, 347 words of cable, CONTROL.enable: DUT started again 59 times on its own words
 
-The other eleven runs have not been run with this patch.
+``loop_init_longest_wait.patch`` turns it into the ``loop_init`` of ff8845b,
+whose return wait is the longest LIP phase since the core reset and 192 word
+times. The run ends with 8 failed checks. The bench's bounds on the count fail
+where the engine's shorter wait empties it early, and the mirror case of the
+two ports from a core reset fails::
+
+  CHECK FAIL DUT as master sent LIPA before the previous frame returned
+  CHECK FAIL two plan ports from a core reset, 285 and 490 words of cable, DUT started 240 words after Q: DUT started again 2 times
+
+The other runs have not been run with these patches.
 
 
 Options for debugging
