@@ -22,14 +22,13 @@ figures). Its core clock insertion delay was 3.497 ns at ss with the kit's maxim
 every own check passed.
 
 Since then `loop_init` has a new LIP count and return wait (part of loop initialization, see
-`doc/plan.rst`), synthesis runs with `-nordff`, and the ECO runs up to three rounds. Two
-`make signoff` runs since were not judged. Run release_11 (`runs/release_11.rst`), of an
-earlier form of the new `loop_init` (b771a3e), stopped in the ECO's second round on EST-0104,
-after which the ECO's placement estimate was taken out. Run release_12 (`runs/release_12.rst`),
-of the RTL at f9ec012, stopped in global routing with 63 overflow at `tx_buffer_bank0`'s
-read-data pins; its clock tree read 3.182 ns with placement estimates, and global routing of
-that tree with 60 extra iterations, which the flow now uses, ended with none. The present RTL
-(a63bdb0) differs from f9ec012's in how `loop_init` counts a LIP phase, and has no layout.
+`doc/plan.rst`), synthesis runs with `-nordff`, the ECO runs up to three rounds, and global
+routing keeps less of met1 and met2 in reserve. Three `make signoff` runs since were not
+judged: release_11 (`runs/release_11.rst`, RTL of b771a3e) stopped in the ECO's second round
+on EST-0104, release_12 (`runs/release_12.rst`, f9ec012) in global routing with 63 overflow,
+and release_13a (`runs/release_13a.rst`, ff8845b) in the incremental global route after
+design repair, one gcell over capacity, which a trial with the present reserve routed with no
+overflow. Run release_13, of the present RTL and flow, was in progress when this was written.
 `signoff/pending` holds the three checks that release_10 failed, with its figures, until a
 layout passes them.
 
@@ -54,8 +53,9 @@ a reason from a report, a review or a failing test. The changes since are the si
 d8c2e66, b1f4d70, which takes out a clear that no port could see, and the changes of loop
 initialization's restart rule in 6ee9e25 (the counted-LIP rule), d0e8d0a, 60a9ccc and 2031f45
 (the starting run and the second LIP), 82d0097 (the LIP phase that lasts while a starting run
-arrives), 55dbdc2 (the return wait) and a63bdb0 (a LIP phase counted over the whole run of
-LIPs), each with testbench cases or review rows that failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
+arrives), 55dbdc2 and a63bdb0 (a return wait from the longest LIP phase) and 8c182ff (the
+return wait fixed at FC-AL's longest round trip), each with testbench cases or review rows that
+failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -103,13 +103,15 @@ crosses an SRAM is an estimate. `runs/` gives the tool's lines behind each figur
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`,
-  with rows Z1 to Z7 on the long loop and the mended restart rule), integration notes
+  with rows Z1 to Z9 and AA1 to AA6 on long loops and the restart rule), integration notes
   (`doc/integration.rst`) and protocol models (`make model`).
 - RTL of every unit with the present restart rule of loop initialization, the reference model
-  and the top-level testbench (`doc/testbench.rst`). The function check of the sign-off command
-  on f9ec012 passed bench (17 of 17), coverage (99.6% lines, 98.7% branches) and mutants
-  (29 of 30, 18 of 20 in control); on the present RTL every bench run passes in a Verilator
-  build outside the command, and CI's function check is given below.
+  and the top-level testbench (`doc/testbench.rst`). Two ports of the plan's rule started
+  within a long round trip no longer start each other again without end (review row Z8): the
+  return wait is fixed at 398,630 word times. The function check of the sign-off command on the
+  present RTL passed bench (17 of 17), coverage (99.39% lines, 98.56% branches) and mutants
+  (29 of 30, 18 of 20 in control), and `make bench-long` (`+test=init_long`) passes at seeds 1
+  to 5.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
   project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
 
@@ -119,19 +121,19 @@ Open:
   with 60 extra iterations cleared release_12's overflow in a trial, but no full layout has run
   with it. The data-net slew that release_10 failed has no tested mend: the ECO's third
   round is in the flow, but no run has reached it.
-- Loop initialization, serious and not mended: two engines started within a round trip of each
-  other, whose LIP phases both end early on each other's LIPs, can start again without end when
-  the round trip exceeds their return waits, and no host action is known to end it reliably
-  (review row Z8, `doc/plan.rst`, Loop initialization, Limits). `+test=init` fails one check of a drawn loop at
-  `+seed=4` ("IRQ_STATUS bit 2 set with no LIP start"), cause not found; the sign-off command
-  runs seed 1, which passes.
-- Loop initialization: the LIPs that the port after a port absorbed stay in that port's count
-  until the return wait empties it, so some loops stall for one return wait (review rows Z2 to
-  Z4). Two CONTROL.init writes within one round trip, or two LIP copies inserted into one
-  returning run, can start the engine once more on its own words (rows Z5 and Z6). Until the
-  engine has had a LIP phase that ended on its own returning wave, a loop whose round trip
-  exceeds its longest LIP phase and 192 word times can make it take that wave as another port's
-  restart (`doc/plan.rst`, Loop initialization, Limits).
+- Loop initialization, serious and not mended: a loop master can take a frame of an
+  initialization that was abandoned for a new start as its returned frame, where a held LIP
+  count ends its new LIP phase early (review row AA2, `doc/plan.rst`, Loop initialization,
+  Limits). The review's model found it after two starts within a round trip, in 284 of 4,000
+  random loops, each with the right master and a finished loop.
+- Loop initialization, moderate: a start hidden by a held LIP count stalls the loop until the
+  return wait (7.5 ms) passes, and a start during a stall makes it longer; in the review's model
+  every stall ended within one return wait and three round trips of the last start (rows Z2 to
+  Z4 and AA1). Two CONTROL.init writes within one round trip, LIP copies inserted into a
+  returning run, or a run passed on by several ports can start the engine once more (rows Z5,
+  Z6 and AA3). A LIP run of more than about 30,000 words from a neighbour 200 ppm fast overflows
+  the elasticity buffer (row AA6). The stall cases run in `make bench-long`, outside the
+  sign-off command's bench, so that its gate-level runs stay short.
 - The engine has no timer on the steps of an initialization. A disable during initialization
   can leave the other ports waiting (review row V4).
 - The testbench does not check that a repeated frame follows the engine's own EOF by at least
@@ -150,16 +152,19 @@ Open:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function checks
-(`signoff run --only lock,design,bench,coverage,mutants`), the withdrawn-shape check, the
+(`signoff run --only lock,design,bench,coverage,mutants`), beside them the long
+loop-initialization bench (`make bench-long`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-86c7a18 with an empty `HOME` it gave 5 passed, 0 failed in 1,132 s. The commits after it
-change only documents and run records.
+d136e36 with an empty `HOME`, beside a layout run on 12 cores, it gave 6 passed, 0 failed in
+1,594 s, most of it the long bench's Verilator build and run. The commits after it change
+only documents and run records.
 
 | Command | What it does |
 |---|---|
 | `make` | function checks, synthesis, floorplan and placement, with the early sign-off run and the own checks |
 | `make function` | the sign-off command's lock, design, bench, coverage and mutants checks |
+| `make bench-long` | the loop-initialization runs that stall for a return wait (`+test=init_long`), in a Verilator build of the bench outside the sign-off command |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow`, on 4 threads |
 | `make cts`, `make global-route`, `make route` | clock trees and routing, on 12 threads, in flow variant base |
 | `make eco`, `make finish` | the routed-database ECO in up to three rounds (flow variants eco_1, eco_2 and eco) and the final steps and GDS |
