@@ -2,6 +2,61 @@
 fcal_port releases
 ==================
 
+Release 1.4
+===========
+
+Release 1.4 is the fcal_port block as built in run release_13
+(``runs/release_13.rst``). It is **not signed off**. ``make signoff`` built it
+from a clean clone of 8071f39, from synthesis to GDS, and ran the sign-off
+command and the own checks on that layout. The command gave SIGNOFF FAIL with
+26 checks passed: rtl failed only on a pending row under which nothing failed,
+electrical is open on one pin over the 0.75 ns slew limit at ss
+(``rx_buffer1_bank1.macro/din0[19]``, 0.793 ns), and record is open because
+``runs/signoff.csv`` holds release_10's figures. Every own check passed.
+
+What changed from 1.3
+---------------------
+
+* Loop initialization's return wait is fixed at 398,630 word times, FC-AL's
+  longest round trip and 192 more, after the counted-LIP rule gained the
+  starting run, the second LIP and the longer LIP phase for a starting run.
+  Review rows AA1 to AA6 list what is still open, among them a master that
+  can take a frame of an abandoned initialization (AA2, serious).
+* Synthesis runs with ``-nordff``, so every RTL register has a partner in the
+  final netlist.
+* The ECO runs up to three rounds, and global routing runs 60 extra
+  iterations and keeps 40% of met1 and 30% of met2 in reserve.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - release_13
+   * - Line rate, each direction
+     - at most 527 words a frame
+     - 527 and 527
+   * - Receive-buffer read
+     - at most 5 core cycles
+     - 5
+   * - Setup, every mode and clock, ss
+     - at least 0
+     - +0.035 ns
+   * - Hold, every corner
+     - at least 0
+     - +0.119 ns
+   * - Core clock insertion delay, ss, maximum RC rules
+     - at most 3.5 ns
+     - 3.422 ns
+   * - Slew at ss
+     - 0.75 ns
+     - 1 pin over (0.793 ns)
+
+
 Release 1.3
 ===========
 

@@ -430,3 +430,12 @@ Dashes are stages the run did not reach.
      - 0 after 31 extra iterations, then 1 after design repair; grtA 0 in every incremental route
      - --
      - 32,835 synthesized cells; tree insertion 3.380 ns at ss with placement estimates
+   * - release_13
+     - ``release_13.rst``
+     - ``make signoff`` on a clean clone of 8071f39 to its end: SIGNOFF FAIL (rtl on a stale pending row only), electrical and record open; every own check passed
+     - +0.035 over all clocks (sign-off)
+     - 0
+     - +0.119
+     - 0 in every global route
+     - 0 router violations, antennas, DRC and LVS pass; 1 pin over slew at ss (``rx_buffer1_bank1.macro/din0[19]`` 0.793 ns)
+     - 554,190 um2 of cells; 3,684,000 um of wire; insertion 3.422 ns at ss with the maximum RC rules

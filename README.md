@@ -9,28 +9,23 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run release_10): ten SRAMs in two rows, logic in the band between them](runs/release_10/layout.png)
+![fcal_port routed (run release_13): ten SRAMs in two rows, logic in the band between them](runs/release_13/layout.png)
 
-**Status: not signed off.** No finished layout holds the present RTL. The last finished layout
-is run release_10 (`runs/release_10.rst`, release 1.3), of the RTL of 6ee9e25: `make signoff`
-built it from a clean clone of e11ecba up to detailed routing, and the ECO, the final steps, the
-sign-off command and the own checks ran in the same checkout at 93ef76c. That layout gave
-SIGNOFF FAIL on three checks: electrical (44 data-net pins over the 0.75 ns slew limit at ss,
-worst 1.506 ns, and one pin at 82.06 fF against 81.49 fF), rtl (68 RTL registers without a
-partner in the final netlist) and record (open, since `runs/signoff.csv` then held release_8's
-figures). Its core clock insertion delay was 3.497 ns at ss with the kit's maximum RC rules, and
-every own check passed.
+**Status: not signed off.** The last finished layout is run release_13 (`runs/release_13.rst`),
+of the present RTL and flow: `make signoff` on a clean clone of 8071f39 built it from the start
+to GDS and ran the sign-off command and every own check. The command gave SIGNOFF FAIL with 26
+checks passed. rtl failed only on a row of `signoff/pending` under which nothing failed, which is
+removed since. electrical is open on one pin over the 0.75 ns slew limit at ss,
+`rx_buffer1_bank1.macro/din0[19]` at 0.793 ns, which the ECO's three rounds left. record is open
+because `runs/signoff.csv` holds release_10's figures and this layout's cell area, wire length,
+setup slack and excepted endpoints lie outside 2% of them. Every own check passed, and the core
+clock insertion delay is 3.422 ns at ss with the kit's maximum RC rules. The commits after
+8071f39 change only the testbench's outcome for one interrupt bit, documents and run records.
 
-Since then `loop_init` has a new LIP count and return wait (part of loop initialization, see
-`doc/plan.rst`), synthesis runs with `-nordff`, the ECO runs up to three rounds, and global
-routing keeps less of met1 and met2 in reserve. Three `make signoff` runs since were not
-judged: release_11 (`runs/release_11.rst`, RTL of b771a3e) stopped in the ECO's second round
-on EST-0104, release_12 (`runs/release_12.rst`, f9ec012) in global routing with 63 overflow,
-and release_13a (`runs/release_13a.rst`, ff8845b) in the incremental global route after
-design repair, one gcell over capacity, which a trial with the present reserve routed with no
-overflow. Run release_13, of the present RTL and flow, was in progress when this was written.
-`signoff/pending` holds the three checks that release_10 failed, with its figures, until a
-layout passes them.
+Before it, release_13a (`runs/release_13a.rst`, ff8845b) stopped in the incremental global
+route after design repair on one gcell over capacity, which the layer reserve of 8071f39 mends.
+release_10 (release 1.3, RTL of 6ee9e25) had failed electrical on 44 pins and rtl on 68
+unmatched registers.
 
 The clock tree gives the register and macro trees a port driver and trunk each, and routes the
 register tree's trunk, root net and level-4 to level-2 nets (36 nets) with a wide rule, which
@@ -64,35 +59,32 @@ failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 
 
 ## Targets and results
 
-Every figure comes from run release_10 (`runs/release_10.rst`), the last finished layout, of
-the RTL of 6ee9e25 and not of the present RTL: `make signoff` built the stages up to detailed
-routing from a clean clone of e11ecba, and the ECO, the final steps, the sign-off command run
-and the own checks ran at 93ef76c on that one layout.
+Every figure comes from run release_13 (`runs/release_13.rst`): `make signoff` on a clean clone
+of 8071f39, from the start to GDS, the sign-off command and the own checks on that one layout.
 
-| Target | Limit | Measured (release_10) |
+| Target | Limit | Measured (release_13) |
 |---|---|---|
 | Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 |
 | Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 |
 | Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 |
 | Bench on RTL, synthesized and final netlists | pass | pass: 17 of 17 bench items on the RTL, gatesim 24 of 24 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20) |
-| Cells | about 35,000 (ceiling 70,000) | 31,879 synthesized |
-| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,406 um2 |
-| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.328 ns |
-| Hold, both modes, all corners | slack at least 0 | +0.120 ns at ff |
-| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | 3.497 ns (1.985 ns at tt, 1.351 ns at ff) |
-| Port skew of core_clk port registers | within 0.5 ns of the mean | 0.405 ns at ss |
-| Clock-pin slew at tt | at most 150 ps | 127.9 ps, no pin over |
-| Slew | the SDC's 0.75 ns | **44 pins over at ss** (worst `place18426/A` 1.506 ns), 2 at tt; no clock-tree pin |
-| Capacitance | Liberty's limits | **1 pin over at ss**: `load_slew23566/X` 82.06 fF against 81.49 fF |
-| Static IR drop per rail | at most 3% | 0.486% worst rail (7.78 mV, 122.2 mW) |
-| Routing, antennas, DRC, LVS | clean | clean: 0 router violations, antennas pass, 0 DRC, LVS pass |
-| RTL against the final netlist | every register matched | **fail**: 68 RTL registers without a partner, 1,136 next states not matched |
+| RTL coverage | 90% lines and branches | pass (3 of 3 items) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (29 of 30, 18 of 20 in the function check of the same RTL) |
+| Cells | about 35,000 (ceiling 70,000) | 32,151 synthesized |
+| Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,400 um2 |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.035 ns |
+| Hold, both modes, all corners | slack at least 0 | +0.119 ns |
+| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | 3.422 ns (1.954 ns at tt, 1.331 ns at ff) |
+| Slew | the SDC's 0.75 ns | **1 pin over at ss**: `rx_buffer1_bank1.macro/din0[19]` 0.793 ns |
+| Capacitance | Liberty's limits | none over |
+| Static IR drop per rail | at most 3% | pass (ir, 2 of 2 items) |
+| Routing, antennas, DRC, LVS | clean | pass |
+| RTL against the final netlist | every register matched | pass (the only failed item was the stale pending row) |
 | Equivalence and crossings | proved, every crossing listed | pass |
-| Scan shift through all 8 chains | every flop, every shift | pass: 9,354 flops on 8 chains, 2,874 shifts (`make scan-shift`) |
+| Scan shift through all 8 chains | every flop, every shift | pass (`make scan-shift`) |
 | No unknown control output after reset | none | pass (`make four-state`) |
 | No withdrawn 512x32 shape | none | none (`make check-withdrawn-final`) |
+| Record against `runs/signoff.csv` | within 2% | **open**: cell area, wire length, setup slack and excepted endpoints differ from release_10's |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
 and no own flat-timing script is needed. SRAM timing rests on the kit's typical-only Liberty
@@ -116,11 +108,10 @@ Closed:
   project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
 
 Open:
-- No finished layout holds the present RTL, so electrical, rtl and record stand in
-  `signoff/pending` with release_10's results, and the block is not signed off. Global routing
-  with 60 extra iterations cleared release_12's overflow in a trial, but no full layout has run
-  with it. The data-net slew that release_10 failed has no tested mend: the ECO's third
-  round is in the flow, but no run has reached it.
+- Release_13 is not signed off: one data pin over the slew limit at ss (electrical) and the
+  record against `runs/signoff.csv` stand in `signoff/pending`. A second `make signoff` after
+  renewing the record, and the slew pin mended in the ECO, are the next work. Setup slack fell
+  from release_10's 0.328 ns to 0.035 ns, and the cause was not read.
 - Loop initialization, serious and not mended: a loop master can take a frame of an
   initialization that was abandoned for a new start as its returned frame, where a held LIP
   count ends its new LIP phase early (review row AA2, `doc/plan.rst`, Loop initialization,
