@@ -548,9 +548,11 @@ Limits
    hidden from the others (*fcal_port design review*, rows Z2 to Z4). Such a
    stall ends by itself, and the loop then finishes. A start during a stall
    can make it longer. In the review's model of the rule, over 4,000 random
-   loops of 2 to 4 ports, every stall ended within one return wait and three
-   round trips after the last start (row AA1), which is 30 ms on the longest
-   loop that FC-AL allows, well within its LP_TOV of 2 s.
+   loops of 2 to 4 ports, all with round trips shorter than the return wait,
+   every stall ended within one return wait and three round trips after the
+   last start (row AA1). Taken to the longest loop that FC-AL allows, that is
+   30 ms, within its LP_TOV of 2 s, but no loop with a round trip near the
+   return wait was run.
 
 
 Buffer-to-buffer credit

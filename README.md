@@ -149,7 +149,7 @@ flow through global placement, `signoff run --early` on that database and the fl
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
 d136e36 with an empty `HOME`, beside a layout run on 12 cores, it gave 6 passed, 0 failed in
 1,594 s, most of it the long bench's Verilator build and run. The commits after it change
-only documents and run records.
+only documents, run records and `signoff/pending`, whose rows name checks that CI does not run.
 
 | Command | What it does |
 |---|---|
