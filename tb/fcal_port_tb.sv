@@ -4066,10 +4066,22 @@ module fcal_port_tb;
     wait_circuit_closed("judged at the EOF");
     check_counters("judged at the EOF");
 
+    note("phase: good frames ending in EOFn and EOFt with byte 2 of B5");
+    f = partner_data(target, 0, 16, 0);
+    f.eof = W_EOFN_B5;
+    target.outgoing.push_back(f);
+    f = partner_data(target, 0, 8, 0);
+    f.eof = W_EOFT_B5;
+    target.outgoing.push_back(f);
+    wait_traffic("EOF with B5", 100.0);
+    wait_circuit_closed("EOF with B5");
+    check_counters("EOF with B5");
+
     note("phase: unknown ordered sets and code violations outside frames");
     reg_read_word(A_COUNT_UNKNOWN, unknown_before);
     unknown_mark = expect_unknown;
     for (int i = 0; i < 3; i++) pcs_inject.push_back(ordered_set(32'hBCE5_E5E5));
+    pcs_inject.push_back(ordered_set(32'hBCB5_5555));
     pcs_inject.push_back(mrk_word(8'h11, 8'h22));
     core_wait(300);
     target.open_request = 1;

@@ -16,6 +16,7 @@ package fcal_ref;
   localparam word_t W_SOFN3 = {4'b1000, 32'hBCB5_3636};
   localparam word_t W_EOFN  = {4'b1000, 32'hBC95_D5D5};
   localparam word_t W_EOFT  = {4'b1000, 32'hBC95_7575};
+  localparam word_t W_EOFN_B5 = {4'b1000, 32'hBCB5_D5D5};
   localparam word_t W_EOFT_B5 = {4'b1000, 32'hBCB5_7575};
   localparam word_t W_CLS   = {4'b1000, 32'hBC85_B5B5};
   localparam word_t W_LIP   = {4'b1000, 32'hBC15_F7F7};
