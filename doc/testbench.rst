@@ -499,9 +499,10 @@ cores, at about two thirds of the speed of an idle machine.
    * - ``+test=errors``
      - CRC error, code violation, ``pcs_sync`` low, an ordered set inside,
        5 and 520 data words and a foreign D_ID, each between good frames,
-       two of which have odd payloads of 31 and 1 words.
-       Unknown ordered sets and code violations outside frames against
-       COUNT_UNKNOWN. ``pcs_clk`` stopped inside a frame (elastic error).
+       two of which have odd payloads of 31 and 1 words. Two good frames
+       that end in the received forms BCB5D5D5 (EOFn) and BCB57575 (EOFt).
+       Unknown ordered sets, BCB55555 among them, and code violations outside
+       frames against COUNT_UNKNOWN. ``pcs_clk`` stopped inside a frame (elastic error).
        A CRC error in the last frame of a circuit, counted once the circuit
        has closed. Two bad frames, one with a wrong CRC and one of 5 data
        words, each followed at once by data words and a second EOF that would
@@ -669,14 +670,15 @@ operator, condition, constant or register of the RTL at a time and runs the
 bench against each mutant. It requires 26 of 30 mutants drawn over all modules
 and 14 of 20 drawn in control logic to be caught. In the check of the sign-off
 command (``--only lock,design,bench,coverage,mutants``) on the RTL and bench of
-f9ec012, the bench caught 29 of 30 and 18 of 20. One mutant of the whole
+e4fab1e, the bench caught 29 of 30 and 18 of 20. One mutant of the whole
 design and three of control logic had been proved equivalent and were
 replaced. The survivors were ``exchange_engine``'s ``login_valid``,
 ``loop_init``'s ``buffer_write`` and ``rx_buffer_control``'s ``bank_write``,
-all in the table below. The same check found 99.6% of the lines (1,473 of
-1,479) and 98.7% of the branches (760 of 770) covered. The table lists every mutant that has
-survived a run of the check, with the test that now catches it or the reason
-that none can.
+all in the table below. The same check found 99.5% of the lines (1,460 of
+1,467) and 98.8% of the branches (752 of 761) covered. The table lists every
+mutant that has survived a run of the check, and every one-line fault found
+to pass the CI bench otherwise, with the test that now catches it or the
+reason that none can.
 
 .. list-table::
    :header-rows: 1
@@ -747,6 +749,15 @@ that none can.
      - Not caught in the mutants check of run release_8. No test has been
        written for it yet, and whether a test at the ports can catch it has
        not been worked out.
+   * - ``ordered_set_decoder``, EOF of the SOF code byte
+     - the EOFn comparison under byte 2 of B5 inverted, so BCB5D5D5 is not an
+       EOF and every other ordered set with that byte but the two SOFs is one
+     - ``+test=errors``, good frames ending in BCB5D5D5 and BCB57575, and
+       BCB55555 between frames. The mutant ends the first frame on an
+       unknown ordered set, so it is bad and gives no notice
+       (COUNT_BAD_FRAMES 10 against 9), and it takes BCB55555 for an EOF, so
+       COUNT_UNKNOWN goes up by 7 instead of 8. Found outside the mutants
+       check, where the bench sent neither word.
    * - ``rx_framer``, ``frame_bad``
      - bad-length-or-CRC term at the EOF stuck at 0
      - ``+test=errors``, bad frames judged at their EOF. The mutant keeps each
@@ -777,15 +788,18 @@ Each mutant can be repeated by hand from its patch in ``tests/cases``
 (``mutant_login_valid.patch``, ``mutant_read_level.patch``,
 ``mutant_transmit_credit.patch``, ``mutant_lowest_offset.patch``,
 ``mutant_buffer_write.patch``, ``mutant_frame_bad.patch``,
-``mutant_read_collision.patch``, ``mutant_bank_write.patch`` and
-``mutant_lip_address.patch``). Apply it with ``patch -p1`` to a copy of
+``mutant_read_collision.patch``, ``mutant_bank_write.patch``,
+``mutant_lip_address.patch`` and ``mutant_eof_disparity.patch``). Apply it with ``patch -p1`` to a copy of
 ``rtl/`` under ``build/``, and build the bench on the copy with the sign-off
 command's Verilator options and ``--no-assert``, which leaves out the RTL's
 assertions as the mutants check does. On such copies of the RTL the six
 caught mutants failed the runs named above, in the checks named there, and
 every other run passed. The ``login_valid`` and ``bank_write`` mutants passed
 all twelve runs, and ``mutant_buffer_write.patch`` does not apply. The real
-RTL passed all twelve.
+RTL passed all twelve. ``mutant_eof_disparity.patch`` was run only with
+``+test=errors`` at ``+seed=1``, in a build like that of ``make bench-long``
+with ``--no-assert``. It failed 41 checks, the first of them the notice of the
+frame that ends in BCB5D5D5, and the real RTL passed the same run.
 
 The closing check and the fairness stop were each seen to fail once on a bad
 variant of the RTL, also kept in ``tests/cases``. With

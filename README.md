@@ -20,7 +20,8 @@ removed since. electrical is open on one pin over the 0.75 ns slew limit at ss,
 because `runs/signoff.csv` holds release_10's figures and this layout's cell area, wire length,
 setup slack and excepted endpoints lie outside 2% of them. Every own check passed, and the core
 clock insertion delay is 3.422 ns at ss with the kit's maximum RC rules. The commits after
-8071f39 change only the testbench's outcome for one interrupt bit, documents and run records.
+8071f39 change only the testbench (the outcome of one interrupt bit, and a phase of
+`+test=errors` with EOFs received in their BCB5 forms), documents and run records.
 
 Before it, release_13a (`runs/release_13a.rst`, ff8845b) stopped in the incremental global
 route after design repair on one gcell over capacity, which the layer reserve of 8071f39 mends.
@@ -69,7 +70,7 @@ of 8071f39, from the start to GDS, the sign-off command and the own checks on th
 | Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 |
 | Bench on RTL, synthesized and final netlists | pass | pass: 17 of 17 bench items on the RTL, gatesim 24 of 24 |
 | RTL coverage | 90% lines and branches | pass (3 of 3 items) |
-| Mutants | 85% of 30, 70% of 20 in control | pass (29 of 30, 18 of 20 in the function check of the same RTL) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (29 of 30, 18 of 20 in the function check of e4fab1e, same RTL) |
 | Cells | about 35,000 (ceiling 70,000) | 32,151 synthesized |
 | Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,400 um2 |
 | Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.035 ns |
@@ -101,8 +102,8 @@ Closed:
   and the top-level testbench (`doc/testbench.rst`). Two ports of the plan's rule started
   within a long round trip no longer start each other again without end (review row Z8): the
   return wait is fixed at 398,630 word times. The function check of the sign-off command on the
-  present RTL passed bench (17 of 17), coverage (99.39% lines, 98.56% branches) and mutants
-  (29 of 30, 18 of 20 in control), and `make bench-long` (`+test=init_long`) passes at seeds 1
+  present RTL and bench (e4fab1e) passed bench (17 of 17), coverage (99.52% lines, 98.82%
+  branches) and mutants (29 of 30, 18 of 20 in control), and `make bench-long` (`+test=init_long`) passes at seeds 1
   to 5.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
   project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
@@ -131,6 +132,9 @@ Open:
   two fill words. Three mutants survive the function check, `exchange_engine`'s login_valid,
   `loop_init`'s buffer write and `rx_buffer_control`'s bank write, all listed in
   `doc/testbench.rst`.
+- The phase of `+test=errors` with good frames ending in BCB5D5D5 and BCB57575, and BCB55555
+  between frames, has run on the RTL only. The gate-level runs of release_13 on the synthesized
+  and final netlists used the bench before it.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them. The `ser_` outputs cross 1.7 mm of the band, and the ECO's
   repeaters carry them.
