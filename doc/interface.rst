@@ -877,7 +877,15 @@ Every init frame has a SOFi3, the header below, a payload, the CRC and an EOFt.
    * - OX_ID, RX_ID
      - FFFF
    * - PARAMETER
-     - 00000000
+     - 000000, then the initialization mark (one byte)
+
+The initialization mark tells the frames of an abandoned initialization from
+the present one's. A port gives its own frames (its LISM, and the frames it
+sends as loop master) the mark of its present initialization, which is new at
+every start and never 00. A port that forwards a frame sends it with the mark
+that it arrived with. Only the port that gave a frame its mark compares it,
+and a frame with mark 00 counts as its present one, so that ports that keep no
+mark still work with the engine. Other receivers ignore the byte.
 
 The first payload word is the frame's code.
 

@@ -428,27 +428,38 @@ while disabled is ignored. Step 1 gives what starts it again in INITIALIZING.
    repeatedly and examines the LISM frames it receives. One with a lower port
    name than its own is forwarded, and the port stops sending its own after
    the current one. One with a higher port name is discarded. A port that
-   receives its own LISM back, before it has seen a lower name, becomes loop
-   master. Its own LISM returning after that is discarded. The first own LISM
+   receives its own LISM back with its present mark or none (see Marks),
+   before it has seen a lower name, becomes loop master. An own LISM with
+   another mark was sent before the last start and is discarded, and so is
+   its own LISM returning after the port has become master. The first own LISM
    follows one fill word after the port's LIPs, and each later one follows six.
    These fill words repeat received IDLEs and ARB(F0) and are IDLE in place of
    any other received word, as between the init frames of step 3.
-3. From then on a port that is not master forwards each init frame after
-   updating it, from the step after the frame's EOF. Between init frames it
-   repeats received IDLEs and ARB(F0) and sends IDLE for any other word. A
-   frame whose EOF arrives while the port is still sending is dropped.
+3. From then on a port that has forwarded a lower LISM in this
+   initialization forwards each init frame after updating it, from the step
+   after the frame's EOF. Between init frames it repeats received IDLEs and
+   ARB(F0) and sends IDLE for any other word. A frame whose EOF arrives while
+   the port is still sending is dropped. A port that is neither master nor
+   has forwarded a lower LISM discards every init frame but LISM, so that a
+   frame of an abandoned initialization never goes round again behind the
+   port's start. Every port sees the master's LISM before the master's first
+   frame, because the master sends LIFA only after its LISM has passed every
+   port.
 4. The master sends LIFA, after six IDLEs, with a zero bitmap and waits for it
    to return. It then builds LIPA, LIHA, LISA, LIRP (offset 0, all AL_PA bytes
    FF) and LILP (the returned LIRP content) in turn from the frame returned in
    its buffer, each after the previous one has returned, and sends IDLE
    between them. A frame counts as returned only when it carries the code of
-   the frame that the master sent last. When LILP returns it sends CLS.
+   the frame that the master sent last and the master's present mark or
+   none. Any other frame is discarded and loads nothing. When LILP returns it
+   sends CLS.
 5. A port that is not master repeats the closing CLS one step after receiving
    it and enters MONITORING. The master absorbs its returning CLS and enters
    MONITORING.
 
 A received init frame is good when its CRC, its code word and its exact
-length are right and it ends with an EOF. The header is not checked. A bad
+length are right and it ends with an EOF. The header is not checked, and
+only the port that gave a frame its mark reads the mark. A bad
 init frame is discarded, is not forwarded and loads nothing. ALPA_MAP (from
 LISA), LOOP_MAP (from LILP), the claimed AL_PA and loop master are taken only
 from good frames, so a bad LISA that follows a good one leaves ALPA_MAP as this
@@ -481,6 +492,27 @@ finishes in the same cycle as a new start sets no bit 0. One that finishes in
 the cycle in which a disable takes effect still sets bit 0, and loop_up stays
 0.
 
+Marks
+   The low byte of each init frame's parameter field carries the mark of an
+   initialization. The engine gives its own LISM and its frames as master the
+   mark of its present initialization. The mark is 01 after a core reset and
+   takes the next value at every start, with 01 after FF, so it is never 00.
+   A frame that the engine forwards keeps the mark that it arrived with.
+   The engine takes an own LISM or a master frame as returned only with the
+   present mark or with 00, which ports that keep no mark send.
+
+   The mark is needed because a start can end the new LIP phase long before
+   the frames that the engine sent before the start have come back. A LIP
+   count held from the last initialization, or a starting run from another
+   port, ends the LIP phase after 12 LIPs, and the loop can still hold
+   thousands of the engine's own LISMs, up to one return wait of them. Loop
+   order keeps every frame sent before the start ahead of the frames sent
+   after it, and a port that has forwarded no lower LISM does not pass an
+   old frame on (step 3), so by the time the present LISM comes back every
+   frame of the abandoned initialization has arrived. The mark is what tells
+   the two apart before then. A frame 255 starts old would carry the present
+   mark again, which needs 255 starts within one round trip.
+
 Start timing
    With no init frame being sent, a start by CONTROL.init or by enable takes
    effect in the core cycle in which the request reaches the loop port. With
@@ -510,7 +542,7 @@ What a start clears
    Everything that an initialization builds is cleared when the new
    initialization takes effect: loop master, the forwarder role, the record
    of a claim and the AL_PA claimed, the LOOP_MAP store, ALPA_MAP,
-   STATUS.loop_up and participating. From the request until the new LIP
+   STATUS.loop_up and participating, and the mark takes its next value. From the request until the new LIP
    phase ends, no received word is taken into the init-frame buffer, so a
    frame whose SOF came before or during the LIP phase is never judged and
    loads nothing, an own LISM included. The buffer's words are not cleared,
@@ -527,17 +559,9 @@ Limits
    * A loop that never returns the frames leaves the engine in INITIALIZING.
      You write CONTROL.init to try again, or clear CONTROL.enable to return
      the engine to repeating.
-   * A loop master can take a frame of an initialization that was abandoned
-     for a new start as its returned frame, where a held LIP count (below)
-     ends its new LIP phase before that frame has come back. The review's
-     model found this after two starts within a round trip, with the right
-     master and a finished loop each time, but a port that joined after the
-     frame passed would be missing from its bitmaps (*fcal_port design
-     review*, row AA2). No frame carries a mark of its initialization.
-   * A run of LIPs longer than about 30,000 words from a neighbour whose word
-     clock is 200 ppm fast overflows the elasticity buffer, which deletes no
-     LIP, and sets IRQ_STATUS bit 4 (row AA6). A stall (below) can be such a
-     run.
+   * In a loop with ports that keep no mark, the engine can still take an
+     own LISM or a frame of an abandoned initialization that such a port
+     forwarded, with mark 00, as its present one.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,

@@ -90,6 +90,8 @@ module loop_init
   logic [31:0] rx_crc;
   logic        rx_crc_match;
   logic [2:0]  rx_code;
+  logic [7:0]  rx_mark;
+  logic        mark_present;
   logic        rx_code_ok;
   logic        rx_store;
   logic [2:0]  rx_intended;
@@ -143,6 +145,7 @@ module loop_init
   logic [LIP_CREDIT_BITS-1:0] lip_credit;
   logic        lism_lower;
   logic        lism_own;
+  logic [7:0]  init_mark;
   logic        forward_frame;
   logic        master_return;
   logic        start_forward;
@@ -162,6 +165,7 @@ module loop_init
   tx_phase_t   tx_phase;
   logic [5:0]  tx_index;
   logic [2:0]  tx_code;
+  logic [7:0]  tx_mark;
   logic        tx_from_buffer;
   logic        tx_claim;
   logic [31:0] tx_word;
@@ -209,7 +213,10 @@ module loop_init
   // decode the code word
   assign code_word_ok = rx_word_data[31:19] == {8'h11, 5'h00} && rx_word_data[15:0] == 16'h0000 && rx_word_data[18:16] != 3'd0;
   assign code_word_code = rx_word_data[18:16];
-  assign store_code = !map_valid && (master ? code_word_code == master_sent_code : 1'b1) && !(master && code_word_code == CODE_LISM);
+  // A master stores only its present frame, and a port forwards frames other than LISM only once
+  // it has forwarded a lower LISM in this initialization.
+  assign mark_present = rx_mark == init_mark || rx_mark == 8'h00;
+  assign store_code = !map_valid && (master ? code_word_code == master_sent_code && code_word_code != CODE_LISM && mark_present : follower || code_word_code == CODE_LISM);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -259,6 +266,9 @@ module loop_init
       rx_crc <= '1;
     end else if (rx_data && rx_in_frame) begin
       rx_crc <= crc32_word(rx_crc, rx_word_data);
+      if (rx_count == 6'd5) begin
+        rx_mark <= rx_word_data[7:0];
+      end
       if (rx_count == 6'd6) begin
         rx_code <= code_word_code;
         rx_intended <= master ? code_word_code + 3'd1 : code_word_code;
@@ -317,7 +327,7 @@ module loop_init
 
   // judge a complete frame
   assign lism_lower = frame_good && rx_code == CODE_LISM && !master && name_less;
-  assign lism_own = frame_good && rx_code == CODE_LISM && !master && !follower && lism_sent && !name_less && !name_greater;
+  assign lism_own = frame_good && rx_code == CODE_LISM && !master && !follower && lism_sent && mark_present && !name_less && !name_greater;
   assign forward_frame = frame_good && rx_code != CODE_LISM && rx_store && !master;
   assign master_return = frame_good && rx_store && master;
   assign start_forward = (lism_lower || forward_frame) && tx_phase == TX_FILL;
@@ -523,6 +533,17 @@ module loop_init
     end
   end
 
+  // Mark the own frames of each initialization with a new number, never 0, so that an own LISM or
+  // master frame of an abandoned initialization is not taken as returned. Forwarded frames keep
+  // the mark that they arrived with.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      init_mark <= 8'h00;
+    end else if (init_start) begin
+      init_mark <= init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
+    end
+  end
+
   // sequence the transmitted words
   assign tx_length = payload_words(tx_code);
   assign frame_end = take_frame && tx_index == tx_length + 6'd8;
@@ -568,6 +589,7 @@ module loop_init
   always_ff @(posedge clk) begin
     if (start_frame) begin
       tx_code <= start_code;
+      tx_mark <= start_forward ? rx_mark : init_mark;
       lirp_position <= lirp_start_position;
       lirp_word <= {1'b0, lirp_start_position[6:2]} + 6'd1;
     end
@@ -626,7 +648,7 @@ module loop_init
       6'd3: next_word = 32'h0138_0000;
       6'd4: next_word = 32'h0000_0000;
       6'd5: next_word = 32'hFFFF_FFFF;
-      6'd6: next_word = 32'h0000_0000;
+      6'd6: next_word = {24'h000000, tx_mark};
       default: begin
         if (next_payload == tx_length) begin
           next_word = ~tx_crc_next;

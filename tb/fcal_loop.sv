@@ -88,6 +88,11 @@ package fcal_loop;
     int stray_lips;
     int sent_in_run;
     int quiet_words = 1 << 20;
+    // Mark of this port's own init frames, new at each start and never 0 (plan's rule only), and
+    // the own LISMs and master frames of abandoned initializations that came back
+    logic [7:0] init_mark = 8'h00;
+    logic [7:0] rx_mark = 8'h00;
+    int stale_frames;
     int al_time_left;
     int starts;
     int lips_received;
@@ -181,6 +186,7 @@ package fcal_loop;
     // start initialization, finishing a frame in progress first
     function void start_init();
       starts++;
+      if (restart_rule == RULE_PLAN) init_mark = init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
       state = ST_INIT_LIP;
       lip_sent = 0;
       lip_seen = 0;
@@ -465,13 +471,13 @@ package fcal_loop;
       if (state == ST_INIT_LISM && sending_own) begin
         data_queue_t p;
         p = '{CODE_LISM, port_name[63:32], port_name[31:0]};
-        send_init(p);
+        send_init(p, init_mark);
         return txq.pop_front();
       end
       return state == ST_INIT_MASTER ? master_fill : W_IDLE;
     endfunction
 
-    function void send_init(data_queue_t p);
+    function void send_init(data_queue_t p, logic [7:0] mark);
       frame f;
       word_queue_t line;
       data_queue_t q;
@@ -479,13 +485,13 @@ package fcal_loop;
         restart_countdown = txq.size() + restart_words;
         restart_code = 0;
       end
-      f = init_frame(p);
+      f = init_frame(p, mark);
       line = f.line_words();
       foreach (line[i]) txq.push_back(line[i]);
       if (trail_gap >= 0) begin
         q = p;
         for (int i = 1; i < q.size(); i++) q[i] = ~q[i];
-        f = init_frame(q);
+        f = init_frame(q, mark);
         f.crc_error = 1;
         line = f.line_words();
         for (int i = 0; i < trail_gap; i++) txq.push_back(W_IDLE);
@@ -501,7 +507,7 @@ package fcal_loop;
       data_queue_t p;
       p = '{CODE_LISA, 32'h7FFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFE};
       if (bad_lisa_form == 2) void'(p.pop_back());
-      f = init_frame(p);
+      f = init_frame(p, init_mark);
       if (bad_lisa_form == 1) f.crc_error = 1;
       if (bad_lisa_form == 3) f.violation_at = 7 + p.size();
       line = f.line_words();
@@ -572,35 +578,57 @@ package fcal_loop;
         return;
       end
       p = f.payload();
+      rx_mark = init_mark_of(f);
       if (restart_rule == RULE_EARLIER && (p[0] != CODE_LISM || {p[1], p[2]} != port_name)) lip_credit = 0;
       if (p[0] == CODE_LISM) begin
         name = {p[1], p[2]};
         if (state == ST_INIT_MASTER) return;
         if (name == port_name) begin
+          if (!mark_present()) begin
+            stale_frames++;
+            return;
+          end
           if (state == ST_INIT_LISM) begin
             state = ST_INIT_MASTER;
             was_master = 1;
             sending_own = 0;
             master_step = 1;
             p = '{CODE_LIFA, 32'h0, 32'h0, 32'h0, 32'h0};
-            send_init(p);
+            send_init(p, init_mark);
           end
         end else if (name < port_name) begin
           state = ST_INIT_SLAVE;
           sending_own = 0;
-          send_init(p);
+          send_init(p, forward_mark());
         end
         return;
       end
       if (state == ST_INIT_MASTER) begin
+        if (!mark_present()) begin
+          stale_frames++;
+          return;
+        end
         master_return(p);
         return;
       end
+      // Only a port that has forwarded a lower LISM forwards the other frames, so that a frame of
+      // an abandoned initialization does not go round again behind this port's start.
+      if (restart_rule == RULE_PLAN && state != ST_INIT_SLAVE) return;
       state = ST_INIT_SLAVE;
       sending_own = 0;
       p = update(p);
       if (p[0] == CODE_LILP) master_step = 6;
-      send_init(p);
+      send_init(p, forward_mark());
+    endfunction
+
+    // A frame of the present initialization carries its mark or none.
+    function bit mark_present();
+      return restart_rule != RULE_PLAN || rx_mark == init_mark || rx_mark == 8'h00;
+    endfunction
+
+    // Ports of the plan's rule forward the mark, the others send none.
+    function logic [7:0] forward_mark();
+      return restart_rule == RULE_PLAN ? rx_mark : 8'h00;
     endfunction
 
     // the master's frame came back: send the next one
@@ -617,7 +645,7 @@ package fcal_loop;
           q = p;
           q[0] = expected[master_step + 1];
           q = update(q);
-          send_init(q);
+          send_init(q, init_mark);
         end
         4: begin
           for (int i = 0; i < 4; i++) alpa_map[i] = p[1 + i];
@@ -626,13 +654,13 @@ package fcal_loop;
           q.push_back(32'h00FF_FFFF);
           for (int i = 1; i < 32; i++) q.push_back(32'hFFFF_FFFF);
           q = update(q);
-          send_init(q);
+          send_init(q, init_mark);
         end
         5: begin
           q = p;
           q[0] = CODE_LILP;
           q = update(q);
-          send_init(q);
+          send_init(q, init_mark);
         end
         6: begin
           loop_map = p[1:32];

@@ -406,6 +406,15 @@ module fcal_port_tb;
   bit init_lilp_sent = 0;
   bit init_cls_sent = 0;
   int init_own_lism = 0;
+  // mark of the DUT's own init frames in this initialization, once one has been sent, and of the
+  // last initialization
+  logic [7:0] init_mark = 8'h00;
+  bit init_mark_known = 0;
+  logic [7:0] init_mark_before = 8'h00;
+  int init_stale_frames = 0;
+  // pcs word counts at the DUT's first own LISM and first LIFA of this initialization
+  longint init_first_lism_word = -1;
+  longint init_lifa_word = -1;
   received_frame init_forward [$];
   received_frame init_returned [8];
   // words on pcs since the last EOF, and the codes of init frames followed two words after
@@ -698,6 +707,10 @@ module fcal_port_tb;
     init_lilp_sent = 0;
     init_cls_sent = 0;
     init_own_lism = 0;
+    if (init_mark_known) init_mark_before = init_mark;
+    init_mark_known = 0;
+    init_first_lism_word = -1;
+    init_lifa_word = -1;
     init_forward.delete();
     foreach (init_returned[i]) init_returned[i] = null;
     foreach (init_sent_time[i]) init_sent_time[i] = -1.0;
@@ -756,6 +769,24 @@ module fcal_port_tb;
     end
   endfunction
 
+  // A frame of the present initialization carries the DUT's mark or none. Before the DUT has sent
+  // an own frame in this initialization, no frame with its mark can come back.
+  function automatic bit mark_present(received_frame f);
+    return init_mark_of(f) == 8'h00 || (init_mark_known && init_mark_of(f) == init_mark);
+  endfunction
+
+  // The DUT's own frames of one initialization carry one mark, never 0 and not the last one's.
+  function automatic void own_mark(received_frame f);
+    if (!init_mark_known) begin
+      init_mark = init_mark_of(f);
+      init_mark_known = 1;
+      if (init_mark == 8'h00) fail("DUT sent an own init frame with mark 00");
+      if (init_mark == init_mark_before) fail($sformatf("DUT kept mark %02h of the last initialization", init_mark));
+    end else if (init_mark_of(f) != init_mark) begin
+      fail($sformatf("DUT sent mark %02h in an own init frame, %02h before in this initialization", init_mark_of(f), init_mark));
+    end
+  endfunction
+
   function automatic void init_pcs_frame(received_frame f);
     string reason;
     data_queue_t p;
@@ -772,6 +803,10 @@ module fcal_port_tb;
       name = {p[1], p[2]};
       if (init_master) return;
       if (name == dut_name) begin
+        if (!mark_present(f)) begin
+          init_stale_frames++;
+          return;
+        end
         if (!init_lower_seen) begin
           init_master = 1;
           init_master_slot = slot_count;
@@ -791,8 +826,14 @@ module fcal_port_tb;
       note($sformatf("%s received as master is not the one sent in this initialization", init_name(p[0])));
       return;
     end
+    if (init_master && !mark_present(f)) begin
+      init_stale_frames++;
+      note($sformatf("%s received as master carries mark %02h of another initialization", init_name(p[0]), init_mark_of(f)));
+      return;
+    end
+    // Only after forwarding a lower LISM does the DUT forward the other init frames.
     if (init_master) init_returned[p[0][23:16]] = f;
-    else init_forward.push_back(f);
+    else if (init_lower_seen) init_forward.push_back(f);
   endfunction
 
   // A LISM that arrives while the DUT still sends LIP is not forwarded, so queued LISMs
@@ -819,6 +860,8 @@ module fcal_port_tb;
       name = {p[1], p[2]};
       if (name == dut_name) begin
         init_own_lism++;
+        own_mark(f);
+        if (init_first_lism_word < 0) init_first_lism_word = pcs_word_count;
         if (init_lower_seen && slot_count > init_lower_slot + 600)
           fail("DUT kept sending its own LISM after a lower port name came by");
         if (init_master && slot_count > init_master_slot + 600)
@@ -838,9 +881,13 @@ module fcal_port_tb;
       q = head.payload();
       difference = payload_difference(q, p);
       if (difference != "") fail({"forwarded LISM: ", difference});
+      if (init_mark_of(f) != init_mark_of(head))
+        fail($sformatf("forwarded LISM: mark %02h, received with %02h", init_mark_of(f), init_mark_of(head)));
       return;
     end
     if (init_master) begin
+      own_mark(f);
+      if (p[0] == CODE_LIFA && init_lifa_word < 0) init_lifa_word = pcs_word_count;
       source = -1;
       case (p[0])
         CODE_LIFA: q = '{CODE_LIFA, 32'h0, 32'h0, 32'h0, 32'h0};
@@ -875,6 +922,8 @@ module fcal_port_tb;
         fail($sformatf("DUT forwarded %s where %s was due", init_name(p[0]), init_name(q[0])));
         return;
       end
+      if (init_mark_of(f) != init_mark_of(head))
+        fail($sformatf("forwarded %s: mark %02h, received with %02h", init_name(p[0]), init_mark_of(f), init_mark_of(head)));
     end
     q = dut_rules.update(q);
     difference = payload_difference(q, p);
@@ -910,6 +959,8 @@ module fcal_port_tb;
           init_lower_seen = 0;
           init_forward.delete();
           init_own_lism = 0;
+          if (init_mark_known) init_mark_before = init_mark;
+          init_mark_known = 0;
         end
       end
       KIND_IDLE: ;
@@ -2102,6 +2153,9 @@ module fcal_port_tb;
 
   // the bench forgets everything the core held
   function automatic void core_reset_happened();
+    // A core reset starts the marks again.
+    init_mark_before = 8'h00;
+    init_mark_known = 0;
     tx_queue.delete();
     tx_data_queue.delete();
     tx_expected_frames.delete();
@@ -2793,6 +2847,12 @@ module fcal_port_tb;
     while (ports.size() > base) void'(ports.pop_back());
     two_plan_starts(0, 1);
     while (ports.size() > base) void'(ports.pop_back());
+    abandoned_lism("DUT started again while its LISMs of the first initialization are on a 3,377-word loop",
+                   '{2315, 1062}, '{0, 88, 4056, 6652}, '{-1, -1, 0, -1});
+    while (ports.size() > base) void'(ports.pop_back());
+    abandoned_lism("port started three times on a 4,892-word loop, then the DUT",
+                   '{2735, 2157}, '{0, 896, 8999, 9000}, '{0, 0, 0, -1});
+    while (ports.size() > base) void'(ports.pop_back());
   endtask
 
   // Loops in which a start can stall for one return wait, 7.5 ms each, run apart from the others
@@ -2809,6 +2869,9 @@ module fcal_port_tb;
     random_restarts();
     while (ports.size() > base) void'(ports.pop_back());
     two_plan_starts(2, 9);
+    while (ports.size() > base) void'(ports.pop_back());
+    abandoned_lism("DUT started again after 390 own LISMs on a 198,000-word loop of three ports",
+                   '{66000, 66000, 66000}, '{0, 204995}, '{-1, -1});
     while (ports.size() > base) void'(ports.pop_back());
     check_counters("long loop initialization");
   endtask
@@ -3467,6 +3530,73 @@ module fcal_port_tb;
     end
     reg_write_word(A_IRQ_ENABLE, 32'h1F);
     while (ports.size() > base) void'(ports.pop_back());
+    wait_pcs_words(80);
+  endtask
+
+  // The DUT, with the lowest name, and ports of the plan's rule behind the given cables (the first
+  // from the DUT), all from a core reset and started at the given word times: -1 is the DUT's host
+  // (CONTROL.enable, then CONTROL.init), 0 and up a port's host. Own LISMs of an abandoned
+  // initialization come back after the DUT's last start, and the DUT must not take them for its
+  // present ones.
+  task automatic abandoned_lism(string what, int cables [$], int times [$], int who [$]);
+    loop_port cable;
+    loop_port others [$];
+    longint begin_word;
+    int restarts;
+    int total;
+    bit enabled;
+    bit up;
+    note({"phase: ", what});
+    cable = add_port("cable", 64'h0, 8'h00);
+    cable.active = 0;
+    cable.cable_words = cables[0];
+    total = cables[0];
+    for (int i = 1; i < cables.size(); i++) begin
+      others.push_back(add_port($sformatf("S%0d", i), 64'h2000_0000_0000_0C00 + 64'(i), 8'h00));
+      others[i - 1].hard = 0;
+      others[i - 1].lism_wait = 1;
+      others[i - 1].cable_words = cables[i];
+      total += cables[i];
+    end
+
+    // Reset, and let the cables fill with IDLE before the first start.
+    apply_resets(1, 1, 1, RESET_NS);
+    core_wait(10);
+    configure(64'h1000_0000_0000_0000, 9'h000, 16'h0000, 1);
+    reg_write_word(A_IRQ_ENABLE, 32'h1B);
+    wait_pcs_words(total + 100);
+    reg_write_word(A_IRQ_STATUS, 32'h1F);
+    irq_must = 5'b0;
+    irq_may = 5'b0;
+    irq_may[IRQ_LIP] = 1'b1;
+    restarts = init_restarts;
+
+    // Start at the given points.
+    enabled = 0;
+    begin_word = pcs_word_count;
+    foreach (times[i]) begin
+      while (pcs_word_count < begin_word + times[i]) @(posedge core_clk);
+      if (who[i] >= 0) others[who[i]].start_init();
+      else begin
+        write_control({29'h0, dut_fairness, enabled ? 2'b11 : 2'b01});
+        enabled = 1;
+      end
+    end
+    wait_loop_up(what, (10.0 * total + 2000.0) * pcs_period + return_wait_ns(), up);
+    note($sformatf("%s: loop %0s after %0d words, DUT started again %0d times, %0d frames of abandoned initializations passed, LIFA %0d words after the first LISM",
+                   what, up ? "up" : "hung", pcs_word_count - begin_word, init_restarts - restarts, init_stale_frames,
+                   init_lifa_word - init_first_lism_word));
+    if (up && (!dut_master || dut_alpa != 8'h01))
+      fail($sformatf("%s: DUT took %02h, master %0d, expected 01 as master", what, dut_alpa, dut_master));
+    if (up && init_lifa_word - init_first_lism_word < total)
+      fail($sformatf("%s: DUT sent LIFA %0d words after the first LISM of its initialization, where the cables alone take %0d",
+                     what, init_lifa_word - init_first_lism_word, total));
+    reg_expect(A_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS init done"});
+    reg_expect(A_STATUS, 32'h100, 32'h100, {what, ": STATUS loop_up"});
+    if (!up) recover_loop(what);
+    reg_write_word(A_IRQ_ENABLE, 32'h1F);
+    foreach (ports[i]) ports[i].cable_words = 0;
+    foreach (others[i]) others[i].active = 0;
     wait_pcs_words(80);
   endtask
 

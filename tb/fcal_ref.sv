@@ -379,14 +379,20 @@ package fcal_ref;
     endcase
   endfunction
 
-  function automatic frame init_frame(data_queue_t payload);
+  function automatic frame init_frame(data_queue_t payload, logic [7:0] mark = 8'h00);
     frame f;
     f = new();
     f.header = init_header();
+    f.header.param[7:0] = mark;
     f.payload = payload;
     f.sof = W_SOFI3;
     f.eof = W_EOFT;
     return f;
+  endfunction
+
+  function automatic logic [7:0] init_mark_of(received_frame f);
+    if (f.data.size() < 6) return 8'h00;
+    return f.data[5][7:0];
   endfunction
 
   // byte j of a LIRP or LILP payload (byte 0 is the offset)
@@ -414,6 +420,8 @@ package fcal_ref;
     if (f.violation || f.ordered_set) begin reason = "code violation or ordered set inside"; return 0; end
     if (!f.crc_good()) begin reason = "CRC"; return 0; end
     h = f.header();
+    // the low byte of the parameter carries the initialization mark
+    h.param[7:0] = 8'h00;
     if (h != init_header()) begin reason = {"header ", header_text(h)}; return 0; end
     p = f.payload();
     if (p.size() == 0 || init_payload_words(p[0]) != p.size()) begin reason = $sformatf("payload of %0d words", p.size()); return 0; end
