@@ -144,7 +144,21 @@ proc off_macros {x y} {
     return [list $x $y]
 }
 
-# Find the long nets with one load over the limit
+# Find the long nets with one load over the limit, and the macro inputs over it
+# on nets with more loads
+# Release_13's round two left rx_buffer1_bank1.macro/din0[19] at 0.79 ns on
+# a net with more than one load, which the single-load search skips, and round
+# three's design repair passed it on its estimate only for the extraction
+# after routing to read it over again. A macro input over the limit therefore
+# gets its own repeater, at least one, on the path from the driver, so the
+# wire to it no longer hangs on the shared net.
+proc macro_pin {pin} {
+    if {[sta::object_type $pin] ne "Pin"} {
+        return 0
+    }
+    return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+}
+
 set long_nets {}
 foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
@@ -169,12 +183,27 @@ foreach net [get_nets *] {
             output {lappend loads $port}
         }
     }
-    if {[llength $driver] != 1 || [llength $loads] != 1 || [pin_slew [lindex $loads 0]] <= $repeater_slew} {
+    if {[llength $driver] != 1} {
+        continue
+    }
+    if {[llength $loads] > 1} {
+        lassign [pin_location [lindex $driver 0]] x0 y0
+        foreach load $loads {
+            if {![macro_pin $load] || [pin_slew $load] <= $repeater_slew} {
+                continue
+            }
+            lassign [pin_location $load] x1 y1
+            set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            lappend long_nets [list $driver $load $length 1]
+        }
+        continue
+    }
+    if {[llength $loads] != 1 || [pin_slew [lindex $loads 0]] <= $repeater_slew} {
         continue
     }
     set length [expr {[routed_length $wire] / double($dbu)}]
     if {$length >= $repeater_spacing} {
-        lappend long_nets [list $driver [lindex $loads 0] $length]
+        lappend long_nets [list $driver [lindex $loads 0] $length 0]
     }
 }
 
@@ -183,10 +212,10 @@ foreach net [get_nets *] {
 # taken.
 set repeaters 0
 foreach long_net $long_nets {
-    lassign $long_net driver load length
+    lassign $long_net driver load length fewest
     lassign [pin_location $driver] x0 y0
     lassign [pin_location $load] x1 y1
-    set count [expr {int(ceil($length / $repeater_spacing)) - 1}]
+    set count [expr {max($fewest, int(ceil($length / $repeater_spacing)) - 1)}]
     set best {}
     foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
         lassign $corner xc yc
