@@ -880,12 +880,13 @@ Every init frame has a SOFi3, the header below, a payload, the CRC and an EOFt.
      - 000000, then the initialization mark (one byte)
 
 The initialization mark tells the frames of an abandoned initialization from
-the present one's. A port gives its own frames (its LISM, and the frames it
-sends as loop master) the mark of its present initialization, which is new at
-every start and never 00. A port that forwards a frame sends it with the mark
-that it arrived with. Only the port that gave a frame its mark compares it,
-and a frame with mark 00 counts as its present one, so that ports that keep no
-mark still work with the engine. Other receivers ignore the byte.
+the present one's. The engine gives its own frames (its LISM, and the frames
+it sends as loop master) the mark of its present initialization, never 00,
+and forwards every frame with the mark that it arrived with. The engine reads
+the mark only of a LISM with its own port name and of a frame that returns to
+it as loop master. There it takes the present mark or 00 as present, so that
+ports that keep no mark and forward with 00 still work with it. When the mark
+changes is given in the plan (Loop initialization, Marks).
 
 The first payload word is the frame's code.
 

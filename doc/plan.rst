@@ -495,8 +495,10 @@ the cycle in which a disable takes effect still sets bit 0, and loop_up stays
 Marks
    The low byte of each init frame's parameter field carries the mark of an
    initialization. The engine gives its own LISM and its frames as master the
-   mark of its present initialization. The mark is 01 after a core reset and
-   takes the next value at every start, with 01 after FF, so it is never 00.
+   mark of its present initialization. The first start after a core reset
+   gives 01, and a later start gives the next value, with 01 after FF, so the
+   mark is never 00. A start keeps the mark when no own frame went out with
+   it, because then no frame on the loop carries it.
    A frame that the engine forwards keeps the mark that it arrived with.
    The engine takes an own LISM or a master frame as returned only with the
    present mark or with 00, which ports that keep no mark send.
@@ -510,8 +512,9 @@ Marks
    after it, and a port that has forwarded no lower LISM does not pass an
    old frame on (step 3), so by the time the present LISM comes back every
    frame of the abandoned initialization has arrived. The mark is what tells
-   the two apart before then. A frame 255 starts old would carry the present
-   mark again, which needs 255 starts within one round trip.
+   the two apart before then. A frame 255 marks old would carry the present
+   mark again, which needs 255 initializations that each send an own frame
+   within one round trip.
 
 Start timing
    With no init frame being sent, a start by CONTROL.init or by enable takes
@@ -542,7 +545,8 @@ What a start clears
    Everything that an initialization builds is cleared when the new
    initialization takes effect: loop master, the forwarder role, the record
    of a claim and the AL_PA claimed, the LOOP_MAP store, ALPA_MAP,
-   STATUS.loop_up and participating, and the mark takes its next value. From the request until the new LIP
+   STATUS.loop_up and participating, and the mark takes its next value if an
+   own frame went out with it. From the request until the new LIP
    phase ends, no received word is taken into the init-frame buffer, so a
    frame whose SOF came before or during the LIP phase is never judged and
    loads nothing, an own LISM included. The buffer's words are not cleared,
@@ -562,6 +566,12 @@ Limits
    * In a loop with ports that keep no mark, the engine can still take an
      own LISM or a frame of an abandoned initialization that such a port
      forwarded, with mark 00, as its present one.
+   * A core reset starts the marks again at 01, so an own LISM sent with
+     mark 01 or 02 before the reset can still be on the loop, forwarded by
+     the other ports, and make the engine master in one of its first
+     initializations after the reset (*fcal_port design review*, row AA8).
+   * Two ports with one port name take each other's LISMs for their own.
+     PORT_NAME must be unique on the loop and written before CONTROL.enable.
    * A disable during INITIALIZING can leave the other ports waiting, for
      example with a LISM or LIFA circulating and no port to absorb it. You
      start an initialization at another port, or set CONTROL.enable again,

@@ -232,7 +232,13 @@ every run.
        previous one returned, and it takes as returned only a frame whose SOF
        reached ``pcs_data`` after the SOF of its own frame of that code in
        this initialization left on ``ser_data``, by at least the cable delay
-       where a run sets one. Every init frame it has begun must leave
+       where a run sets one. Its own frames of one initialization (own
+       LISMs and frames as master) must carry one mark, never 00 and not the
+       mark of the initialization before, and a frame it forwards must keep
+       the mark it arrived with. It may become master only on an own LISM,
+       and take as returned only a frame, with its present mark or 00, and
+       it forwards frames other than LISM only after a lower LISM. Every
+       init frame it has begun must leave
        whole, whatever the state does meanwhile, so a LIP or a SOF inside it,
        or a bad CRC, length, code or header, fails the run. A frame begun
        before the current initialization started, or before its LIP phase
@@ -462,6 +468,18 @@ cores, at about two thirds of the speed of an idle machine.
        2 clear. A hung loop is recovered by disabling the engine,
        resetting the model ports, emptying the cables and setting
        CONTROL.enable, so that the next case starts with every port up.
+
+       Two loops of own frames from an abandoned initialization follow, each
+       from a core reset with the cables full of IDLE and IRQ_ENABLE at 1B,
+       with the engine and S1 (``RULE_PLAN``, higher name). In the first,
+       2,315 words of cable lead to S1 and 1,062 back. CONTROL.enable is
+       written at word 0, CONTROL.init at 88, S1's host starts S1 at 4,056
+       and CONTROL.init is written again at 6,652. In the second, with 2,735
+       and 2,157 words, S1's host starts S1 at 0, 896 and 8,999, and
+       CONTROL.enable is written at 9,000. The engine must become master at
+       AL_PA 01, send its LIFA no sooner after its first own LISM of that
+       initialization than the cables take, and set IRQ_STATUS bit 0, and
+       STATUS must show loop_up.
      - 34
    * - ``+test=arbitration``
      - A higher-priority port winning while the engine arbitrates,
@@ -630,6 +648,13 @@ passes when its log holds ``BENCH PASS`` and no ``BENCH FAIL``. CI and
        drawn within one round trip. The first port is drawn too. Each loop
        must be up within 1 ms and stay up for 100,000 core cycles with no
        further start. A hung loop is recovered as in ``+test=init``.
+
+       Last, the engine, S1 and S2 (``RULE_PLAN``) with 66,000 words of cable
+       after each, a round trip of 198,000 words, from a core reset.
+       CONTROL.enable is written at word 0 and CONTROL.init at 204,995, when
+       about 390 own LISMs of the first initialization are on their way
+       round. The checks are those of the two loops of abandoned frames in
+       ``+test=init``.
      - 123
 
 Open misses

@@ -146,6 +146,7 @@ module loop_init
   logic        lism_lower;
   logic        lism_own;
   logic [7:0]  init_mark;
+  logic        mark_used;
   logic        forward_frame;
   logic        master_return;
   logic        start_forward;
@@ -535,12 +536,19 @@ module loop_init
 
   // Mark the own frames of each initialization with a new number, never 0, so that an own LISM or
   // master frame of an abandoned initialization is not taken as returned. Forwarded frames keep
-  // the mark that they arrived with.
+  // the mark that they arrived with. A start in which no own frame went out keeps its mark, so
+  // that a burst of starts cannot wrap the mark round to one still on the loop.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       init_mark <= 8'h00;
+      mark_used <= 1'b1;
     end else if (init_start) begin
-      init_mark <= init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
+      if (mark_used) begin
+        init_mark <= init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
+      end
+      mark_used <= 1'b0;
+    end else if (start_generated || start_master) begin
+      mark_used <= 1'b1;
     end
   end
 

@@ -91,6 +91,7 @@ package fcal_loop;
     // Mark of this port's own init frames, new at each start and never 0 (plan's rule only), and
     // the own LISMs and master frames of abandoned initializations that came back
     logic [7:0] init_mark = 8'h00;
+    bit mark_used = 1;
     logic [7:0] rx_mark = 8'h00;
     int stale_frames;
     int al_time_left;
@@ -186,7 +187,8 @@ package fcal_loop;
     // start initialization, finishing a frame in progress first
     function void start_init();
       starts++;
-      if (restart_rule == RULE_PLAN) init_mark = init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
+      if (restart_rule == RULE_PLAN && mark_used) init_mark = init_mark == 8'hFF ? 8'h01 : init_mark + 8'h01;
+      mark_used = 0;
       state = ST_INIT_LIP;
       lip_sent = 0;
       lip_seen = 0;
@@ -481,6 +483,7 @@ package fcal_loop;
       frame f;
       word_queue_t line;
       data_queue_t q;
+      if (mark == init_mark) mark_used = 1;
       if (restart_code != 0 && p[0] == restart_code) begin
         restart_countdown = txq.size() + restart_words;
         restart_code = 0;
