@@ -343,6 +343,8 @@ module fcal_port_tb;
   word_t line_last = W_IDLE;
   word_t pcs_inject [$];
   bit loop_out_frame = 0;
+  word_t stall_words [$];
+  bit stall_hold = 0;
   bit loop_quiet = 0;
 
   // stream analysis
@@ -360,6 +362,7 @@ module fcal_port_tb;
   phase_t ser_frame_phase = PHASE_OFF;
   bit ser_frame_own = 0;
   bit ser_valid_seen = 0;
+  int ser_lip_runs = 0;
   int core_reset_cycles = 0;
 
   // figures
@@ -379,18 +382,23 @@ module fcal_port_tb;
   int rc_marker_count = 0;
   word_t rc_words [$];
   bit rc_gap [$];
+  bit rc_spare [$];
   bit rc_window [$];
   int rc_level [$];
   bit rc_pcs_in_frame = 0;
   bit rc_out_in_frame = 0;
+  word_t rc_push_last = W_IDLE;
+  int rc_push_lips = 0;
   int rc_level_max = 0;
   int rc_deletions = 0;
+  int rc_lip_deletions = 0;
   int rc_insertions = 0;
   int rc_repeated = 0;
   int rc_frames = 0;
   int rc_restarts = 0;
   int rc_idle_undo = 0;
   bit rc_undo_window [$];
+  bit rc_undo_spare [$];
   word_t rc_undo_word = W_IDLE;
   word_t rc_last_out = W_IDLE;
   bit rc_enable = 1;
@@ -475,17 +483,19 @@ module fcal_port_tb;
 
   // ------------------------------------------------------------------------------------------
   // repeat checker: every word on ser is the word received on pcs, an inserted IDLE between
-  // frames or, while arbitrating, ARB(own) for a fill word; only fill words between frames
-  // may be deleted
+  // frames or, while arbitrating, ARB(own) for a fill word; only fill words between frames and
+  // copies of a LIP after the first two of its run may be deleted
 
   function automatic void rc_stop();
     rc_active = 0;
     rc_idle_undo = 0;
     rc_undo_window.delete();
+    rc_undo_spare.delete();
     rc_pushing = 0;
     rc_synced = 0;
     rc_words.delete();
     rc_gap.delete();
+    rc_spare.delete();
     rc_window.delete();
     rc_level.delete();
   endfunction
@@ -505,19 +515,28 @@ module fcal_port_tb;
       if (w != rc_marker) return;
       rc_pushing = 1;
       rc_pcs_in_frame = 0;
+      rc_push_lips = 0;
     end
     rc_level.push_back(rc_synced ? rc_words.size() : 99);
     rc_words.push_back(w);
     rc_gap.push_back(!rc_pcs_in_frame);
+    rc_spare.push_back((!rc_pcs_in_frame && is_fill(w)) || (kind == KIND_LIP && w == rc_push_last && rc_push_lips >= 2));
     rc_window.push_back(access_window);
     if (kind == KIND_SOF) rc_pcs_in_frame = 1;
     if (kind == KIND_EOF) rc_pcs_in_frame = 0;
     if (rc_synced && rc_words.size() > rc_level_max) rc_level_max = rc_words.size();
+
+    // count the LIPs of this run
+    if (kind != KIND_LIP) rc_push_lips = 0;
+    else if (w != rc_push_last) rc_push_lips = 1;
+    else rc_push_lips++;
+    rc_push_last = w;
   endfunction
 
   function automatic void rc_pop();
     void'(rc_words.pop_front());
     void'(rc_gap.pop_front());
+    void'(rc_spare.pop_front());
     void'(rc_window.pop_front());
     void'(rc_level.pop_front());
   endfunction
@@ -544,6 +563,7 @@ module fcal_port_tb;
     rc_level.push_front(rc_words.size());
     rc_words.push_front(rc_undo_word);
     rc_gap.push_front(1'b1);
+    rc_spare.push_front(rc_undo_spare.pop_back());
     rc_window.push_front(rc_undo_window.pop_back());
     rc_repeated--;
     rc_insertions++;
@@ -570,14 +590,20 @@ module fcal_port_tb;
         if (o != rc_undo_word) begin
           rc_idle_undo = 0;
           rc_undo_window.delete();
+          rc_undo_spare.delete();
           rc_undo_word = o;
         end
         if (rc_idle_undo < 4) rc_idle_undo++;
-        else void'(rc_undo_window.pop_front());
+        else begin
+          void'(rc_undo_window.pop_front());
+          void'(rc_undo_spare.pop_front());
+        end
         rc_undo_window.push_back(rc_window[0]);
+        rc_undo_spare.push_back(rc_spare[0]);
       end else begin
         rc_idle_undo = 0;
         rc_undo_window.delete();
+        rc_undo_spare.delete();
       end
       rc_pop();
       rc_repeated++;
@@ -599,14 +625,14 @@ module fcal_port_tb;
       return 1;
     end
     j = 1;
-    while (j < rc_words.size() && rc_gap[j - 1] && is_fill(rc_words[j - 1])
-           && !(rc_words[j] == o || rc_substitute(o, j))) j++;
-    if (j < rc_words.size() && rc_gap[j - 1] && is_fill(rc_words[j - 1]) && (rc_words[j] == o || rc_substitute(o, j))) begin
+    while (j < rc_words.size() && rc_spare[j - 1] && !(rc_words[j] == o || rc_substitute(o, j))) j++;
+    if (j < rc_words.size() && rc_spare[j - 1] && (rc_words[j] == o || rc_substitute(o, j))) begin
       if (rc_words[j] != o) rc_fairness(j);
       for (int i = 0; i < j; i++) begin
-        if (rc_level[0] < 6) fail($sformatf("repeat: fill word deleted at level %0d", rc_level[0]));
+        if (rc_level[0] < 6) fail($sformatf("repeat: %s deleted at level %0d", word_name(rc_words[0]), rc_level[0]));
+        if (word_kind(rc_words[0]) == KIND_LIP) rc_lip_deletions++;
+        else rc_deletions++;
         rc_pop();
-        rc_deletions++;
       end
       rc_pop();
       rc_repeated++;
@@ -1273,6 +1299,7 @@ module fcal_port_tb;
     trace("ser", w);
     kind = word_kind(w);
     if (rc_active) rc_match(w, kind);
+    if (kind == KIND_LIP && word_kind(rc_last_out) != KIND_LIP) ser_lip_runs++;
     rc_last_out = w;
     if (kind == KIND_LIP) begin
       if (lip_credit_low < LIP_COUNT_MAX) lip_credit_low++;
@@ -1445,6 +1472,11 @@ module fcal_port_tb;
     word_t w;
     kind_t kind;
     w = model_input();
+
+    // A stalled port takes every word from the DUT, so the ports behind it hold still. It sends
+    // its queued words and then IDLE until it is released.
+    if (stall_hold && !loop_out_frame) return stall_words.size() > 0 ? stall_words.pop_front() : W_IDLE;
+
     foreach (ports[i]) w = ports[i].step(w);
     if (pcs_inject.size() > 0 && is_fill(w) && !loop_out_frame) w = pcs_inject.pop_front();
     kind = word_kind(w);
@@ -1776,9 +1808,9 @@ module fcal_port_tb;
         fail($sformatf("R_RDYs beyond free buffers: promised %0d, held %0d", promised_shadow, occupied_shadow));
         promised_shadow = BUFFERS - occupied_shadow;
       end
-      // In a run of fill words the checker cannot tell a deleted fill from a repeated one, so the
-      // level is judged only with a word that is never deleted at the front.
-      assert (!rc_synced || rc_words.size() <= LEVEL_LIMIT || (rc_gap[0] && is_fill(rc_words[0])))
+      // In a run of fill words or LIPs the checker cannot tell a deleted word from a repeated one,
+      // so the level is judged only with a word that is never deleted at the front.
+      assert (!rc_synced || rc_words.size() <= LEVEL_LIMIT || rc_spare[0])
       else begin
         fail($sformatf("elasticity level %0d: words held beyond the buffer and its pipeline", rc_words.size()));
         rc_stop();
@@ -4155,6 +4187,45 @@ module fcal_port_tb;
     end
   endtask
 
+  // A port stalled in its LIP phase sends LIPs that no port answers. With a fast receive clock the
+  // DUT must delete copies of the LIP to hold its buffer's level, and repeat the run unbroken. Runs
+  // of exactly two LIPs follow at the level that the long run left, near the LIP delete level, so
+  // that a LIP deleted from a short run, or taken as a copy of one with other bytes, shows.
+  task automatic stalled_lip_run(int lips, int pairs);
+    int runs_before;
+    int lips_before;
+    int deletions_before;
+    realtime deadline;
+    note($sformatf("phase: a stalled port sends a run of %0d LIP(F7,F7), then %0d runs of two LIP(F8,75) and two LIP(F7,F7)",
+                   lips, pairs));
+    while (loop_out_frame || line_in_frame) @(posedge core_clk);
+    runs_before = ser_lip_runs;
+    lips_before = ser_lips;
+    deletions_before = rc_lip_deletions;
+    for (int i = 0; i < lips; i++) stall_words.push_back(W_LIP);
+    for (int i = 0; i < pairs; i++) begin
+      stall_words.push_back(ordered_set(32'hBC15_F875));
+      stall_words.push_back(ordered_set(32'hBC15_F875));
+      stall_words.push_back(W_LIP);
+      stall_words.push_back(W_LIP);
+    end
+    stall_hold = 1;
+
+    // wait for the last LIP on ser
+    deadline = $realtime + (lips + 4 * pairs + 1000) * pcs_period;
+    while (stall_words.size() > 0 && $realtime < deadline) @(posedge core_clk);
+    while (word_kind(rc_last_out) == KIND_LIP && $realtime < deadline) @(posedge core_clk);
+    core_wait(40);
+    stall_hold = 0;
+    if ($realtime >= deadline) fail("stalled LIP run: the run did not end on ser");
+
+    note($sformatf("stalled LIP run: %0d LIPs received, %0d sent in %0d runs, %0d deleted", lips + 4 * pairs,
+                   ser_lips - lips_before, ser_lip_runs - runs_before, rc_lip_deletions - deletions_before));
+    if (ser_lip_runs != runs_before + 1) fail("stalled LIP run: the DUT did not send the run unbroken");
+    if (!rc_synced) fail("stalled LIP run: the repeat checker was not running");
+    reg_expect(A_IRQ_STATUS, 32'h0, 32'h10, "stalled LIP run: no elastic error");
+  endtask
+
   task automatic test_repeat();
     loop_port one;
     loop_port two;
@@ -4198,6 +4269,9 @@ module fcal_port_tb;
     wait_traffic("repeat, not participating", 600.0);
     check_model_frames("not participating");
     if (rc_frames < frames - 2) fail($sformatf("repeat checker saw %0d frames, expected %0d", rc_frames, frames));
+
+    // Only a fast receive clock fills the buffer in a run of LIPs.
+    if (pcs_ppm > 0) stalled_lip_run(44000, 1500);
 
     note("phase: DUT participating, frames between the other ports through it");
     bring_up("repeat");
@@ -4977,8 +5051,8 @@ module fcal_port_tb;
     core_wait(20);
     note($sformatf("registers: %0d accesses, slowest %.0f ns", register_accesses, register_worst_ns));
     if (rc_restarts > 0)
-      note($sformatf("repeat checker: %0d words repeated, %0d frames, %0d fill words deleted, %0d IDLEs inserted, level up to %0d",
-                     rc_repeated, rc_frames, rc_deletions, rc_insertions, rc_level_max));
+      note($sformatf("repeat checker: %0d words repeated, %0d frames, %0d fill words and %0d LIPs deleted, %0d inserted, level up to %0d",
+                     rc_repeated, rc_frames, rc_deletions, rc_lip_deletions, rc_insertions, rc_level_max));
     failure_summary();
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d checks failed)", failures);
