@@ -21,6 +21,7 @@ module elastic_buffer
 );
 
   localparam logic [4:0] DELETE_LEVEL     = 5'd10;
+  localparam logic [4:0] LIP_DELETE_LEVEL = 5'd14;
   localparam logic [4:0] INSERT_LEVEL     = 5'd6;
   localparam logic [4:0] FULL_LEVEL       = 5'd16;
 
@@ -29,6 +30,10 @@ module elastic_buffer
   logic        write_sof;
   logic        write_in_frame;
   logic [1:0]  write_gap_fills;
+  logic        write_lip;
+  logic        write_lip_copy;
+  logic [15:0] write_lip_bytes;
+  logic [1:0]  write_run_lips;
   logic        write_delete;
   logic        write_accept;
   logic        write_enable;
@@ -76,9 +81,15 @@ module elastic_buffer
   assign write_fill = write_ordered_set
                       && (word_data[23:0] == OS_IDLE[23:0]
                           || (word_data[23:16] == OS_ARB_HI[7:0] && word_data[15:8] == word_data[7:0]));
+  assign write_lip = word_k == K_ORDERED_SET && word_data[31:16] == OS_LIP_HI;
+  assign write_lip_copy = write_lip && write_run_lips != 2'd0 && word_data[15:0] == write_lip_bytes;
 
-  // delete a fill word between frames above the delete level, keeping two in every gap
-  assign write_delete = write_fill && !write_in_frame && write_gap_fills == 2'd2 && write_level >= DELETE_LEVEL;
+  // Delete a fill word or a copy of a LIP between frames, keeping two fill words in every gap and
+  // two LIPs in every run. A LIP copy waits for a level at which the read side never inserts,
+  // because loop_init counts neither the deleted LIP nor an IDLE inserted in its place.
+  assign write_delete = !write_in_frame
+                        && ((write_fill && write_gap_fills == 2'd2 && write_level >= DELETE_LEVEL)
+                            || (write_lip_copy && write_run_lips == 2'd2 && write_level >= LIP_DELETE_LEVEL));
   assign write_accept = word_valid && !write_delete;
   assign write_enable = write_accept && write_level != FULL_LEVEL;
   assign write_overflow = write_accept && write_level == FULL_LEVEL && reader_active;
@@ -101,6 +112,26 @@ module elastic_buffer
       write_gap_fills <= 2'd0;
     end else if (write_enable && write_fill && write_gap_fills != 2'd2) begin
       write_gap_fills <= write_gap_fills + 2'd1;
+    end
+  end
+
+  // count the LIPs written in this run, up to two
+  always_ff @(posedge pcs_clk or negedge pcs_reset_n) begin
+    if (!pcs_reset_n) begin
+      write_run_lips <= 2'd0;
+    end else if (word_valid && !write_lip) begin
+      write_run_lips <= 2'd0;
+    end else if (word_valid && !write_lip_copy) begin
+      write_run_lips <= {1'b0, write_enable};
+    end else if (write_enable && write_run_lips != 2'd2) begin
+      write_run_lips <= write_run_lips + 2'd1;
+    end
+  end
+
+  // keep the bytes of the last LIP received
+  always_ff @(posedge pcs_clk) begin
+    if (word_valid && write_lip) begin
+      write_lip_bytes <= word_data[15:0];
     end
   end
 
