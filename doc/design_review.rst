@@ -29,7 +29,10 @@ followed, given only the requirements and the plan, with cases run on a
 scratch model of the rule. AA1 to AA6 come from a review of the fixed return
 wait that mends Z8, given only the requirements and the plan, with 13 cases
 worked at the full return wait and 2,000 random loops of 2 to 4 ports run on
-a scratch model of the rule with the wait scaled to 3,192 word times.
+a scratch model of the rule with the wait scaled to 3,192 word times. AA7
+comes from a review of the LIP deletion that mends AA6, given the plan and the
+elasticity buffer's RTL, with cases worked through the deletion rule and bench
+runs on copies of the RTL that count the deleted LIPs.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -892,10 +895,38 @@ Findings
        deleted, so a run of LIPs longer than about 30,000 words overflows the
        buffer, drops LIPs and sets IRQ_STATUS bit 4.
      - moderate
-     - Not mended. A stall of up to the bound of Limits is such a run, and
-       what the dropped LIPs do to the loop was not worked through. The plan
-       states it.
-     - not covered by the bench
+     - Between frames the write side also deletes a LIP that is an exact
+       copy of the word received before it, once two LIPs of its run have
+       been written, from a write-side level of 14 (AA7). Every run keeps two
+       LIPs and gets no other word inside it, and one deletion per copy
+       against one word of drift per 5,000 holds the level in a run of any
+       length.
+     - ``+test=repeat_fast``, phase "a stalled port sends a run of 44000
+       LIP(F7,F7)", which sets IRQ_STATUS bit 4 on the RTL before the mend
+   * - AA7
+     - The LIP deletion as first written used the fill words' level of 10.
+       The write side's view runs up to 4 words above the true level and the
+       read side's up to 3 below, so near a true level of 8 the write side
+       deleted LIP copies while the read side inserted IDLEs in their place,
+       and ``loop_init`` counted neither. ``+test=init_long`` at ``+seed=1``,
+       whose ``pcs_clk`` is 27 ppm fast of the slot rate, deleted 278,941
+       LIPs in its first 15.6 ms and failed a restart that the bench
+       requires ("DUT did not start initialization again on a LIP from
+       another port"). At a level of 12 it still deleted 51,474. A run of exactly
+       two LIPs is never shortened, since the first is no copy and the
+       second follows one written LIP.
+     - serious
+     - A LIP copy is deleted only from a write-side level of 14, a true
+       level of 10 or more, where the read side never inserts. The same run
+       then deleted 27 LIPs, at the drift. Those that remain, one LIP in
+       5,000 of a run at 200 ppm, still leave the engine's LIP count that
+       many higher until the return wait has passed, and in that time
+       another port's restart run no longer than the excess starts nothing,
+       a hidden start as in Z2 to Z4. That remainder is not mended.
+     - ``+test=init_long`` (``make bench-long``), which failed at a level of
+       10, and ``+test=repeat_fast``, the runs of two LIP(F8,75) and two
+       LIP(F7,F7) after the stalled run. The remainder in the LIP count is
+       not covered by the bench
 
 Raised and not changed
 ======================

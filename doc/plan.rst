@@ -162,11 +162,21 @@ kind, and as between frames otherwise, after reset included. An ARBx counts as
 a fill word only when its bytes 1 and 0 are equal.
 
 Deletion
-   The write side writes every pcs_clk word, except that it deletes a fill word
-   (IDLE or ARBx) received between frames when its view of the level is 10 or
-   more and two fill words of the same gap have already been written. Every
-   gap therefore keeps two fill words. R_RDY, SOF, EOF, data words and
-   primitive sequences are never deleted.
+   The write side writes every pcs_clk word, except that it deletes two kinds
+   of word received between frames:
+
+   * a fill word (IDLE or ARBx), when its view of the level is 10 or more and
+     two fill words of the same gap have been written,
+   * a LIP that is an exact copy of the word received just before it, when its
+     view of the level is 14 or more and two LIPs of its run have been
+     written.
+
+   A run of LIPs is a LIP and the exact copies of it that follow it directly.
+   Every gap therefore keeps two fill words, and every run of LIPs keeps two
+   LIPs, the number on which Loop initialization, step 1, restarts. A deleted
+   LIP only shortens its run and puts no other word inside it. R_RDY, SOF, EOF,
+   data words, the first two LIPs of a run and the other primitive sequences
+   are never deleted.
 
 Insertion
    When the read side's view of the level is 6 or less and the stream is
@@ -188,18 +198,30 @@ Errors
    for two pcs_clk cycles so that core_clk always samples it. Each side passes
    an alive flag to the other, and a side in reset looks full to the writer and
    empty to the reader. While the write side is in reset, the read side inserts
-   IDLEs without an elastic error.
+   IDLEs without an elastic error. While pcs_clk is within 200 ppm of the word
+   rate, neither error occurs on the words that ports following this plan
+   send, long runs of LIPs included, except for frames with only two fill
+   words between them (see Margin).
 
-Why the two thresholds differ
-   Each side sees the other side's pointer late. The read pointer reaches the
-   write side after 2 to 3 pcs_clk periods (37.6 to 56.5 ns), and the read side
-   takes 2 to 3 words in that time. The write side's view of the level is
-   therefore up to about 3 words above the true level. The write pointer
-   reaches the read side after 2 to 3 core_clk periods (25.1 to 37.6 ns), which
-   is 1.3 to 2 word times, and the read side's view is up to about 2 words
-   below it. A write-side view of 10 and a read-side view of 6 both mean a true
-   level of about 8, half of the buffer. Between frames the level is held at
-   about 6 to 10 true entries.
+Why the thresholds differ
+   Each side sees the other side's pointer late, and each registers its view
+   of the level, which adds one period. The read pointer reaches the write
+   side after 2 to 3 pcs_clk periods (37.6 to 56.5 ns), and the read side
+   takes 2 to 3 words in that time, one more with the register. The write
+   side's view of the level is therefore up to 4 words above the true level.
+   The write pointer reaches the read side after 2 to 3 core_clk periods
+   (25.1 to 37.6 ns), 3 to 4 with the register, which is 2 to 2.7 word times,
+   and the read side's view is up to 3 words below it. A write-side view of 10
+   and a read-side view of 6 both mean a true level of about 8, half of the
+   buffer. Between frames the level is held at about 6 to 10 true entries, and
+   at a true level of 6 to 9 both sides can act in the same stretch of words,
+   which does no harm to fill words.
+
+   A LIP deleted while the read side inserts an IDLE in its place would be
+   lost to the LIP count of Loop initialization, which counts no inserted
+   word. A LIP copy is therefore deleted only from a write-side view of 14, a
+   true level of 10 or more, where the read side's view is at least 7 and it
+   never inserts.
 
 Margin
    Nothing is deleted or inserted inside a frame. A receive clock 200 ppm off
@@ -213,6 +235,14 @@ Margin
    about ten times the drift, and the buffer neither runs empty nor overflows
    while pcs_clk is within 200 ppm of nominal. With only two fill words between
    frames a fast receive clock is not corrected.
+
+   A run of LIPs holds no fill word, and a stall of Loop initialization can
+   send one for longer than a return wait (398,630 word times). At 200 ppm
+   fast the receive clock gains one word in 1 / 200 ppm = 5,000 words of the
+   run. From the third LIP on, every LIP of the run can be deleted, which is
+   5,000 times the drift, so the level rises no further than the LIP delete
+   level, a true level of about 10, in a run of any length. A slow receive
+   clock is corrected in a run by inserted copies of the LIP (see Disable).
 
 In repeat mode the word sent on ``ser_data`` is the word read from the buffer,
 or the inserted word, four slots later, with the substitutions of the loop

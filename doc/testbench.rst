@@ -42,7 +42,10 @@ a fill word between frames when more than 10 words wait and sends IDLE when
 fewer than 4 wait, so the loop keeps running when ``pcs_clk`` is 200 ppm off.
 Inside a run of LIPs it sends the LIP again instead of the IDLE, which would
 otherwise end the run for the next port. A test can hold ``ser_ready`` low for
-a few cycles or stop ``pcs_clk``, which freezes the loop model with it.
+a few cycles or stop ``pcs_clk``, which freezes the loop model with it. It can
+also stall the loop, and the loop model then drives a queue of words of the
+test's own, and IDLE after them, while it takes the words from ``ser_data``
+and holds the port models still.
 
 Each port model has its own port name, hard AL_PA and previous AL_PA, and it
 follows the same rules as the engine:
@@ -202,12 +205,14 @@ every run.
        word received or a word inserted between frames, which is an IDLE
        or, after a LIP, a copy of that LIP. While the engine
        arbitrates, ARB(own) may stand in place of an IDLE, an inserted IDLE
-       included, or of a lower-priority ARB. Only fill words between frames
-       may be dropped. The checker starts at a marker word, and its shadow of
-       the elasticity level (words received and not yet sent) must stay
-       within 28. The level is judged only when a word that is never deleted
-       is at the front of the checker's queue, because inside a run of fill
-       words the checker cannot tell a deleted fill word from a repeated one.
+       included, or of a lower-priority ARB. Only fill words between frames,
+       and LIPs that copy the word before them from the third LIP of a run
+       on, may be dropped. The checker starts at a marker word, and its
+       shadow of the elasticity level (words received and not yet sent) must
+       stay within 28. The level is judged only when a word that is never
+       deleted is at the front of the checker's queue, because inside a run
+       of fill words or LIPs the checker cannot tell a deleted word from a
+       repeated one.
        While a test has stopped ``pcs_clk`` inside a frame, an IDLE may also
        stand inside the frame, for the code violation that the empty buffer
        gives. Once the engine has been enabled, a data word or an EOF outside
@@ -296,6 +301,8 @@ Verilator build of this bench outside the sign-off command on the present
 RTL, with the twelve runs eight at a time. ``+seed`` sets the seed of the
 drawn cases of every run (default 1), and the times are those of
 ``+seed=1``. They vary by up to a few seconds with the load of the machine.
+The time of ``+test=repeat_fast`` was taken two runs at a time, after its
+stalled LIP run was added, and the run took 0.6 to 1.1 s alone before it.
 ``+test=init`` and ``+test=init_long`` were timed beside a layout run on 12
 cores, at about two thirds of the speed of an idle machine.
 
@@ -520,15 +527,24 @@ cores, at about two thirds of the speed of an idle machine.
        copies of the LIP. 24 frames between two other ports through
        the engine while it does not participate, then again while it
        participates, with unknown ordered sets and MRK between frames. Fill
-       words must be deleted. Then ``pcs_clk`` stopped for 80 core cycles
-       inside each of six repeated frames, each stop a core cycle later than
-       the one before, so that the buffer runs empty at another slot phase.
-       The engine must send IDLE for the empty buffer and never a word it has
-       not received, and each of the six frames must arrive broken.
-     - 1.5
+       words must be deleted. Between the two, while the engine does not
+       participate, a stalled port in front of it sends 44,000 LIP(F7,F7) and
+       then 1,500 groups of two LIP(F8,75) and two LIP(F7,F7), 0.94 ms in all,
+       with the ports behind it held still. The long run takes the buffer to
+       the LIP delete level, and the runs of two then arrive at that level,
+       so that a LIP deleted from a run of two, or a LIP taken as a copy of
+       one with other bytes, fails the repeat check. The engine must send the
+       LIPs without another word among them, and IRQ_STATUS bit 4, which a
+       dropped word sets, must stay clear. Then ``pcs_clk`` stopped for 80
+       core cycles inside each of six repeated frames, each stop a core cycle
+       later than the one before, so that the buffer runs empty at another
+       slot phase. The engine must send IDLE for the empty buffer and never a
+       word it has not received, and each of the six frames must arrive
+       broken.
+     - 2.2
    * - ``+test=repeat_slow``
-     - As ``repeat_fast`` with the receive clock 200 ppm slow. IDLEs must be
-       inserted.
+     - As ``repeat_fast`` with the receive clock 200 ppm slow and without the
+       stalled port. IDLEs must be inserted.
      - 1.2
    * - ``+test=open_slow``
      - As ``workload`` in an open circuit with back-to-back frames both
@@ -636,7 +652,16 @@ Open misses
 ===========
 
 Every run ends with ``BENCH PASS`` on the present RTL, and ``+test=init_long``
-also at ``+seed=2`` to ``+seed=5``. The earlier form of ``+test=init``, which
+also at ``+seed=3`` to ``+seed=5``. At ``+seed=2`` ``+test=init_long`` fails
+one check, the last one of the run::
+
+  CHECK FAIL long loop initialization IRQ_STATUS reads 05, must have 01, may have 01
+
+Its last drawn loop starts the engine 812 words after Q with 559 words of
+cable back, so CONTROL.enable takes effect while Q's LIPs arrive and bit 2 is
+free. The loop's own check allows bit 2 there, but the check at the end of
+the run does not, and no LIP was deleted in that loop. On the RTL of 1f60beb,
+before the LIP deletion, the run draws other loops and passes. The earlier form of ``+test=init``, which
 held the random restart runs, failed one check of a drawn loop at ``+seed=4``
 on the RTL before the fixed return wait ("IRQ_STATUS bit 2 set with no LIP
 start", random run 13, 2 ports), and the cause was not found. The draws have
@@ -811,6 +836,21 @@ and ``+test=arbitration`` fails on "DUT arbitrated before an IDLE came by since
 its last circuit (fairness)" right after the stop and on the order of the
 circuits.
 
+The stalled LIP run of ``+test=repeat_fast`` was seen to fail on the RTL of
+1f60beb, whose elasticity buffer deletes no LIP, in a build like that of
+``make bench-long`` at ``+seed=1``. The buffer overflowed in the runs of two
+LIPs, and the run ended with 4 failed checks, among them::
+
+  CHECK FAIL repeat: LIP(f7,f7) on ser where pcs had LIP(f8,75) LIP(f7,f7) LIP(f7,f7) LIP(f8,75) LIP(f8,75) LIP(f7,f7)
+  CHECK FAIL stalled LIP run: no elastic error: register 01c reads 00000010, expected 00000000 (mask 00000010)
+
+Two bad variants of the LIP deletion are kept in ``tests/cases``.
+``lip_copy_one.patch`` deletes copies from the second LIP of a run, and
+``lip_copy_bytes.patch`` takes a LIP of any bytes for a copy of the LIP before
+it. Each failed ``+test=repeat_fast`` at seeds 1 to 6 in the runs of two LIPs,
+with "repeat: LIP(f8,75) on ser where pcs had" or the same line for
+LIP(f7,f7), and the real RTL passed the same six runs.
+
 The restart checks and the long loops were seen to fail on two patches of
 ``loop_init``, each run with ``+test=init`` at ``+seed=1`` in a Verilator build
 outside the sign-off command. ``loop_init_expiry.patch`` turns it into the
@@ -925,6 +965,14 @@ What the bench leaves out
 - In long runs of fill words the repeat checker may take a repeated fill word
   for an insertion and later for a deletion, so its counts of insertions and
   deletions, and the level it prints, are only approximate there.
+- Inside a run of LIP copies the repeat checker cannot tell which copy was
+  deleted, nor a deletion from one that an inserted copy made up for. It
+  fails a run only where fewer LIPs leave than the rule allows, such as a run
+  of two that loses one, and it does not check the level at which a copy was
+  deleted.
+- Each LIP that the elasticity buffer deletes leaves the engine's LIP count
+  one higher than the bench's bounds, which follow the LIPs on ``pcs_data``
+  (*fcal_port design review*, row AA7). No run checks that effect.
 
 
 Gate-level checks of the layout

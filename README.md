@@ -96,7 +96,7 @@ crosses an SRAM is an estimate. `runs/` gives the tool's lines behind each figur
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`,
-  with rows Z1 to Z9 and AA1 to AA6 on long loops and the restart rule), integration notes
+  with rows Z1 to Z9 and AA1 to AA7 on long loops and the restart rule), integration notes
   (`doc/integration.rst`) and protocol models (`make model`).
 - RTL of every unit with the present restart rule of loop initialization, the reference model
   and the top-level testbench (`doc/testbench.rst`). Two ports of the plan's rule started
@@ -123,9 +123,10 @@ Open:
   every stall ended within one return wait and three round trips of the last start (rows Z2 to
   Z4 and AA1). Two CONTROL.init writes within one round trip, LIP copies inserted into a
   returning run, or a run passed on by several ports can start the engine once more (rows Z5,
-  Z6 and AA3). A LIP run of more than about 30,000 words from a neighbour 200 ppm fast overflows
-  the elasticity buffer (row AA6). The stall cases run in `make bench-long`, outside the
-  sign-off command's bench, so that its gate-level runs stay short.
+  Z6 and AA3). The elasticity buffer deletes copies of a LIP in a long run from a fast neighbour
+  (row AA6), and each one it deletes leaves the engine's LIP count one higher until the return
+  wait passes, which can hide a short restart run (row AA7). The stall cases run in
+  `make bench-long`, outside the sign-off command's bench, so that its gate-level runs stay short.
 - The engine has no timer on the steps of an initialization. A disable during initialization
   can leave the other ports waiting (review row V4).
 - The testbench does not check that a repeated frame follows the engine's own EOF by at least
