@@ -3552,9 +3552,10 @@ module fcal_port_tb;
         fail($sformatf("%s: DUT took %02h, master %0d, expected 01 as master", what, dut_alpa, dut_master));
       // Where Q's LIPs already arrive as CONTROL.enable takes effect, the LIP may start the
       // initialization instead, so bit 2 is free.
-      if (!dut_first && delay + 16 >= back_words)
+      if (!dut_first && delay + 16 >= back_words) begin
+        irq_may[IRQ_LIP] = 1'b1;
         reg_expect(A_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS init done"});
-      else
+      end else
         reg_expect(A_IRQ_STATUS, 32'h1, 32'h5, {what, ": IRQ_STATUS init done and no LIP"});
       reg_expect(A_STATUS, 32'h100, 32'h100, {what, ": STATUS loop_up"});
       init_loop_min_ns = 0.0;
