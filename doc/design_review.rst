@@ -32,7 +32,9 @@ worked at the full return wait and 2,000 random loops of 2 to 4 ports run on
 a scratch model of the rule with the wait scaled to 3,192 word times. AA7
 comes from a review of the LIP deletion that mends AA6, given the plan and the
 elasticity buffer's RTL, with cases worked through the deletion rule and bench
-runs on copies of the RTL that count the deleted LIPs.
+runs on copies of the RTL that count the deleted LIPs. AA8 to AA11 come from
+a review of the initialization marks that mend AA2, given the plan, the
+interface and the RTL of loop initialization.
 M1 to M6 come from the protocol models
 ``model/loop_circuit.m`` and ``model/exchange_cache.m``. Where a row names a
 fault switch of a model, ``make model-faults`` sets the switch and the model
@@ -852,15 +854,21 @@ Findings
        abandoned initialization as its returned LIFA. 36 of 600 random loops
        did this, each with the lowest name as master and a finished loop.
      - serious
-     - Not mended. A frame of an abandoned initialization can be taken as the
-       present one's where a held count shortens a LIP phase, and a port that
-       joined after that frame passed would not be in its bitmaps. Marking
-       the master's frames with the number of its start needs the
-       forwarders to keep that mark, and no mark exists. The plan states the
-       case (Limits).
-     - ``+test=init`` and ``+test=init_long`` fail a master that takes a frame
-       whose SOF arrived before its own frame of that code left, or within
-       the cables' delay of it; no case of the bench reaches AA2
+     - The low byte of each init frame's parameter field carries the mark of
+       an initialization (plan, Marks). The engine gives its own LISM and its
+       master frames the mark of its present initialization, keeps the mark of
+       each frame that it forwards, and takes an own LISM or a master frame as
+       returned only with its present mark or 00. A port that has forwarded
+       no lower LISM in the present initialization discards every init frame
+       but LISM (step 3), so no frame of an abandoned initialization goes
+       round again behind a start, and by the time the present LISM returns
+       every older frame has arrived.
+     - ``+test=init``, two loops of one port of the plan's rule with the
+       starts of the failing cases (2,315 and 1,062 words of cable; 2,735
+       and 2,157); ``+test=init_long``, the three-port loop of 198,000 words
+       with the second start after 390 own LISMs. Each fails on the RTL
+       before the mend (LIFA 38 and 191,095 words after the first own LISM
+       of the last start, against 3,377 and 198,000 of cable)
    * - AA3
      - Three ports, 212, 600 and 530 words of cable, and a run of 12 LIPs put
        on the loop by a port. Each port that passes a run on ends its LIPs
@@ -927,6 +935,48 @@ Findings
        10, and ``+test=repeat_fast``, the runs of two LIP(F8,75) and two
        LIP(F7,F7) after the stalled run. The remainder in the LIP count is
        not covered by the bench
+   * - AA8
+     - A core reset starts the marks again at 01. An own LISM sent with mark
+       01 or 02 just before the reset can still be on the loop, passed on by
+       the other ports, when the first or second initialization after the
+       reset sends its own LISM with the same mark, and it makes the engine
+       master early.
+     - minor
+     - Not changed. The mark is a register that the core reset clears, and
+       a loop that holds frames across a reset of one of its ports is
+       started again by that port's LIPs after the reset. The plan states the
+       case (Limits).
+     - not covered by the bench
+   * - AA9
+     - As first written, the mark took its next value at every start, so
+       255 starts in one round trip, each stopped in its LIP phase, would
+       bring the mark of an abandoned initialization back while its frames
+       were still on the loop.
+     - minor
+     - A start gives the next mark only if an own frame went out with the
+       present one, so a mark comes back only after 255 initializations that
+       each sent an own frame within one round trip. The plan says so
+       (Marks).
+     - not covered by a case of its own. The bench checks that the own
+       frames of each initialization carry one mark, never 00 and not the
+       mark of the last initialization that sent an own frame, and that
+       frames the engine takes as returned carry its present mark or 00
+   * - AA10
+     - Two ports with one port name each take the other's LISM, with the same
+       mark or 00, for their own, and both can become master.
+     - minor
+     - Not changed. FC-AL requires unique port names; the plan states that
+       PORT_NAME must be unique on the loop and written before
+       CONTROL.enable (Limits).
+     - not covered by the bench
+   * - AA11
+     - After the engine has begun to send its own LISM, a lower LISM that
+       arrives is forwarded after the end of the own LISM being sent, so 0 to
+       5 fill words of the six between own LISMs are lost to it.
+     - minor
+     - Not changed. The lower LISM is forwarded whole and the loop finishes;
+       step 2 says that the port stops sending its own after the current one.
+     - not covered by a case of its own
 
 Raised and not changed
 ======================

@@ -303,14 +303,12 @@ Runs
 ====
 
 Run times are the wall times that Verilator reports for each run, from a
-Verilator build of this bench outside the sign-off command on the present
-RTL, with the twelve runs eight at a time. ``+seed`` sets the seed of the
+Verilator build of this bench outside the sign-off command on the RTL of
+commit 22c21c0, with the twelve runs at ``+seed=1`` and ``+test=init_long``
+at seeds 1 to 5 all at once on 15 cores. ``+seed`` sets the seed of the
 drawn cases of every run (default 1), and the times are those of
-``+seed=1``. They vary by up to a few seconds with the load of the machine.
-The time of ``+test=repeat_fast`` was taken two runs at a time, after its
-stalled LIP run was added, and the run took 0.6 to 1.1 s alone before it.
-``+test=init`` and ``+test=init_long`` were timed beside a layout run on 12
-cores, at about two thirds of the speed of an idle machine.
+``+seed=1`` except for ``+test=init_long``, whose range is that of the five
+seeds. They vary by up to a few seconds with the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +326,7 @@ cores, at about two thirds of the speed of an idle machine.
        words in turn, so that reads meet the framer's writes of the same
        beat. A read of the next buffer must take 4 cycles. Prints the three
        figures.
-     - 0.7
+     - 0.5
    * - ``+test=init``
      - A three-port loop with a hard port at 08, in which the engine, with
        a soft AL_PA, becomes master by port name and takes 01 in LISA.
@@ -487,7 +485,7 @@ cores, at about two thirds of the speed of an idle machine.
        AL_PA 01, send its LIFA no sooner after its first own LISM of that
        initialization than the cables take, and set IRQ_STATUS bit 0, and
        STATUS must show loop_up.
-     - 34
+     - 17
    * - ``+test=arbitration``
      - A higher-priority port winning while the engine arbitrates,
        hand-over between destinations with fairness on, with ``pcs_clk``
@@ -500,7 +498,7 @@ cores, at about two thirds of the speed of an idle machine.
        the engine has committed to leaves whole ahead of the LIP, the
        partner receives all three frames whole, and at least one of the nine
        LIPs must find a committed frame.
-     - 1.1
+     - 1.0
    * - ``+test=credit``
      - A login entry with every reserved bit set and no R_RDY for 300 word
        times, zero-credit waits with one partner buffer, two R_RDYs 0 to 12
@@ -512,7 +510,7 @@ cores, at about two thirds of the speed of an idle machine.
        transmit credit passes 8. A partner that sends CLS as soon as the
        engine's frame has arrived, so that the two CLSs cross and the engine
        must end the circuit without a second CLS.
-     - 0.5
+     - 0.6
    * - ``+test=exchange``
      - 64 exchanges interleaved, each a command out and two data frames
        back, so a cache of 16 to 48 entries evicts. RX_ID learning, each notice
@@ -537,7 +535,7 @@ cores, at about two thirds of the speed of an idle machine.
        ``ser_ready`` is held low for 3 cycles inside each, and MRKs follow the
        extra words, so that the elasticity buffer inserts no IDLE behind the
        EOF. IRQ_STATUS write-one-to-clear.
-     - 0.6
+     - 0.3
    * - ``+test=repeat_fast``
      - Receive clock 200 ppm fast. The other ports initialize through the
        engine while it does not participate, with ``pcs_clk`` stopped for 30
@@ -563,24 +561,24 @@ cores, at about two thirds of the speed of an idle machine.
    * - ``+test=repeat_slow``
      - As ``repeat_fast`` with the receive clock 200 ppm slow and without the
        stalled port. IDLEs must be inserted.
-     - 1.2
+     - 1.3
    * - ``+test=open_slow``
      - As ``workload`` in an open circuit with back-to-back frames both
        ways, 80 frames in and 83 out, and the receive clock 200 ppm slow. No
        frame may be bad and no elastic error may be set.
-     - 1.8
+     - 1.9
    * - ``+test=tables``
      - A register write of an entry swept across a command's fetch and
        across a received frame's update, a 64-bit read with an update between
        its two requests, reads and writes of dirty entries while the cache
        evicts them, a login entry rewritten while commands resolve it.
-     - 0.9
+     - 0.5
    * - ``+test=resets``
      - Random inputs and random reset timing from the start, each reset in
        each of 14 ``reg_clk`` cycles of a register write, then each reset
        alone and all together in mid-traffic at 190 ns, with a register read,
        a command and a buffer read in the first cycle after each reset ends.
-     - 0.6
+     - 0.8
    * - ``+test=registers``
      - Reset values of every register, read-write patterns and reserved
        bits, writes to read-only registers, unused addresses, byte address
@@ -589,7 +587,7 @@ cores, at about two thirds of the speed of an idle machine.
        low-word read of the neighbouring entry in both windows, every
        interrupt cause with IRQ_ENABLE and ``reg_irq``, register accesses at
        line rate.
-     - 0.7
+     - 1.2
 
 
 Figures
@@ -671,7 +669,7 @@ passes when its log holds ``BENCH PASS`` and no ``BENCH FAIL``. CI and
        about 390 own LISMs of the first initialization are on their way
        round. The checks are those of the two loops of abandoned frames in
        ``+test=init``.
-     - 123
+     - 126 to 156
 
 Open misses
 ===========

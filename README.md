@@ -12,16 +12,19 @@ table and the login context).
 ![fcal_port routed (run release_13): ten SRAMs in two rows, logic in the band between them](runs/release_13/layout.png)
 
 **Status: not signed off.** The last finished layout is run release_13 (`runs/release_13.rst`),
-of the present RTL and flow: `make signoff` on a clean clone of 8071f39 built it from the start
-to GDS and ran the sign-off command and every own check. The command gave SIGNOFF FAIL with 26
+which holds the RTL of 8c182ff: `make signoff` on a clean clone of 8071f39 built it from the
+start to GDS and ran the sign-off command and every own check. The present RTL differs from it
+in loop initialization's marks (c4aa822, b091a9e) and the elasticity buffer's LIP deletion
+(fe37963), and the present ECO in its repeaters for SRAM input pins (9c1b759); no finished
+layout holds them yet. The command gave SIGNOFF FAIL with 26
 checks passed. rtl failed only on a row of `signoff/pending` under which nothing failed, which is
 removed since. electrical is open on one pin over the 0.75 ns slew limit at ss,
 `rx_buffer1_bank1.macro/din0[19]` at 0.793 ns, which the ECO's three rounds left. record is open
 because `runs/signoff.csv` holds release_10's figures and this layout's cell area, wire length,
 setup slack and excepted endpoints lie outside 2% of them. Every own check passed, and the core
 clock insertion delay is 3.422 ns at ss with the kit's maximum RC rules. The commits after
-8071f39 change only the testbench (the outcome of one interrupt bit, and a phase of
-`+test=errors` with EOFs received in their BCB5 forms), documents and run records.
+8071f39 up to 1f60beb changed only the testbench (the outcome of one interrupt bit, and a phase
+of `+test=errors` with EOFs received in their BCB5 forms), documents and run records.
 
 Before it, release_13a (`runs/release_13a.rst`, ff8845b) stopped in the incremental global
 route after design repair on one gcell over capacity, which the layer reserve of 8071f39 mends.
@@ -49,9 +52,10 @@ a reason from a report, a review or a failing test. The changes since are the si
 d8c2e66, b1f4d70, which takes out a clear that no port could see, and the changes of loop
 initialization's restart rule in 6ee9e25 (the counted-LIP rule), d0e8d0a, 60a9ccc and 2031f45
 (the starting run and the second LIP), 82d0097 (the LIP phase that lasts while a starting run
-arrives), 55dbdc2 and a63bdb0 (a return wait from the longest LIP phase) and 8c182ff (the
-return wait fixed at FC-AL's longest round trip), each with testbench cases or review rows that
-failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
+arrives), 55dbdc2 and a63bdb0 (a return wait from the longest LIP phase), 8c182ff (the
+return wait fixed at FC-AL's longest round trip), c4aa822 and b091a9e (the marks of init
+frames, review row AA2) and fe37963 (LIP copies deleted in long runs, row AA6), each with
+testbench cases or review rows that failed on the RTL before it. The outline that 45% starting utilization at 1.5:1 gives is fixed with it:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -96,15 +100,19 @@ crosses an SRAM is an estimate. `runs/` gives the tool's lines behind each figur
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`,
-  with rows Z1 to Z9 and AA1 to AA7 on long loops and the restart rule), integration notes
+  with rows Z1 to Z9 and AA1 to AA11 on long loops, the restart rule and the marks), integration notes
   (`doc/integration.rst`) and protocol models (`make model`).
 - RTL of every unit with the present restart rule of loop initialization, the reference model
   and the top-level testbench (`doc/testbench.rst`). Two ports of the plan's rule started
   within a long round trip no longer start each other again without end (review row Z8): the
-  return wait is fixed at 398,630 word times. The function check of the sign-off command on the
-  present RTL and bench (e4fab1e) passed bench (17 of 17), coverage (99.52% lines, 98.82%
-  branches) and mutants (29 of 30, 18 of 20 in control), and `make bench-long` (`+test=init_long`) passes at seeds 1
-  to 5.
+  return wait is fixed at 398,630 word times. A master takes only frames of its present
+  initialization as returned (row AA2): the low byte of each init frame's parameter field
+  carries the mark of an initialization, and a port that has forwarded no lower LISM passes no
+  other init frame on. The elasticity buffer deletes copies of a LIP in a long run from a
+  neighbour up to 200 ppm fast, so a stall's LIP run no longer overflows it (row AA6). The
+  function check of the sign-off command on the RTL and bench of 22c21c0 passed bench (17 of
+  17), coverage (99.53% lines, 98.72% branches) and mutants (29 of 30, 18 of 20 in control),
+  and `make bench-long` (`+test=init_long`) passed at seeds 1 to 5 on the same commit.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
   project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
 
@@ -113,19 +121,20 @@ Open:
   record against `runs/signoff.csv` stand in `signoff/pending`. A second `make signoff` after
   renewing the record, and the slew pin mended in the ECO, are the next work. Setup slack fell
   from release_10's 0.328 ns to 0.035 ns, and the cause was not read.
-- Loop initialization, serious and not mended: a loop master can take a frame of an
-  initialization that was abandoned for a new start as its returned frame, where a held LIP
-  count ends its new LIP phase early (review row AA2, `doc/plan.rst`, Loop initialization,
-  Limits). The review's model found it after two starts within a round trip, in 284 of 4,000
-  random loops, each with the right master and a finished loop.
+- Loop initialization, minor and not changed: a core reset starts the marks again at 01, so
+  an own LISM sent just before the reset can make the engine master early (row AA8); two ports
+  with one port name take each other's LISMs (AA10); a lower LISM that arrives while the engine
+  sends its own is forwarded with 0 to 5 of the six fill words before it lost (AA11). In a loop
+  with ports that keep no mark, a frame of an abandoned initialization forwarded with mark 00
+  can still be taken as the present one (`doc/plan.rst`, Limits).
 - Loop initialization, moderate: a start hidden by a held LIP count stalls the loop until the
   return wait (7.5 ms) passes, and a start during a stall makes it longer; in the review's model
   every stall ended within one return wait and three round trips of the last start (rows Z2 to
   Z4 and AA1). Two CONTROL.init writes within one round trip, LIP copies inserted into a
   returning run, or a run passed on by several ports can start the engine once more (rows Z5,
-  Z6 and AA3). The elasticity buffer deletes copies of a LIP in a long run from a fast neighbour
-  (row AA6), and each one it deletes leaves the engine's LIP count one higher until the return
-  wait passes, which can hide a short restart run (row AA7). The stall cases run in
+  Z6 and AA3). Each LIP copy that the elasticity buffer deletes leaves the engine's LIP count
+  one higher until the return wait passes, which can hide a short restart run (row AA7); no run
+  checks that effect. The stall cases run in
   `make bench-long`, outside the sign-off command's bench, so that its gate-level runs stay short.
 - The engine has no timer on the steps of an initialization. A disable during initialization
   can leave the other ports waiting (review row V4).
