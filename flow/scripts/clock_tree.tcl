@@ -42,14 +42,18 @@ set wire_cap 0.000215
 # Above the leaves, every level is a clkinv_16 level. At 0.30 pF an inverter
 # takes about 0.35 ns with a 0.30 ns output slew at the slow corner, where a
 # clkbuf_16 takes 0.59 ns. Level 1 takes up to 32 leaf drivers. Higher levels
-# start at 0.35 pF and take more only where a level would not halve its loads.
+# start at 0.40 pF and take more only where a level would not halve its loads.
+# At 0.35 pF the RTL of 22c21c0 gave nine level-3 drivers, one more than the
+# top net takes, and two more levels with a clkbuf_16 root (3.595 ns of
+# insertion at ss in run release_14); at 0.40 pF it has four levels and an
+# inverter root (3.264 ns on the placement estimate).
 # A macro clock pin has an inverter of its own beside it, within the clock-pin
 # slew limit, and the macro levels above reach across the rows with longer
 # nets. A top net may carry 0.55 pF, so that four placed top items need no fifth
 # level.
 set gate_limit {16 0.038}
 set leaf_limit {40 0.11}
-set level_limits {{32 0.30} {8 0.35}}
+set level_limits {{32 0.30} {8 0.40}}
 set macro_limits {{2 0.12} {8 0.45} {8 0.55}}
 set top_limit {8 0.55}
 
