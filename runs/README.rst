@@ -6,10 +6,10 @@ Each row is a run that decided something. Slack is at the slow corner (ss,
 1.60 V, 100 C) with the 5% derate and the specification's uncertainty, read
 with placement parasitics and ideal clocks until the clock tree is built, and
 from the sign-off command's own extraction for the routed runs. ``signoff.csv``
-holds the figures that the command's record check compares against: the
-synthesized cells, cell area, wire length and endpoint counts of release_10's
-layout, written by ``signoff run --only ... --record`` on it after the run,
-and release_8's setup, hold and power, which release_10's lie within.
+holds the figures that the command's record check compares against, those
+of release_15's layout, written by ``signoff run --only
+size,design,bench,placement,routing,power,parasitics,slack,exceptions,constrained,electrical,clocks
+--record`` on it in a second clone of 8617526 whose build folder is release_15's.
 SRAM timing rests on the typical view with a 10% derate and is an estimate.
 Dashes are stages the run did not reach.
 
@@ -439,3 +439,12 @@ Dashes are stages the run did not reach.
      - 0 in every global route
      - 0 router violations, antennas, DRC and LVS pass; 1 pin over slew at ss (``rx_buffer1_bank1.macro/din0[19]`` 0.793 ns)
      - 554,190 um2 of cells; 3,684,000 um of wire; insertion 3.422 ns at ss with the maximum RC rules
+   * - release_14
+     - ``release_14.rst``
+     - ``make signoff`` on a clean clone of 22c21c0 (marks, LIP deletion, SRAM-input repeaters): layout to GDS, stopped after the own insertion checks failed; the command ran to SIGNOFF FAIL (clocks: port skew 0.503 ns; electrical on a stale pending row), record open
+     - +0.247 over all clocks (sign-off)
+     - 0
+     - +0.116
+     - 0 in every global route
+     - 0 router violations, antennas, DRC and LVS pass; 0 pins over slew
+     - 561,670 um2 of cells; 3,763,800 um of wire; insertion 3.595 ns at ss with the maximum RC rules (five register-tree levels, clkbuf_16 root)
