@@ -7,10 +7,9 @@ instances of it, one for each port of the host bus adapter. The die is
 2,853.0 um by 1,902.0 um, with a core of 2,792.2 um by 1,857.76 um, and holds
 ten 256x32 SRAM macros. The behaviour at the ports is described in *fcal_port interface*, and the design in *fcal_port plan*.
 
-Every figure below comes from run release_10, from which release 1.3 was cut
-(``runs/release_10.rst``). The block is not signed off: 44 data-net pins are
-over the slew limit at ss, and the sign-off command's RTL comparison did not
-match 68 registers by name.
+Every figure below comes from run release_15, from which release 1.5 was cut
+(``runs/release_15.rst``). ``make signoff`` gave SIGNOFF PASS on it, and every
+own check passed.
 
 Clocks
 ======
@@ -50,7 +49,7 @@ fcal_port instance against it. Because the port budgets count from the mean
 arrival at the port registers, balance the host's interface registers against
 that mean rather than against the latest sink.
 
-.. list-table:: Clock insertion delay of run release_10 (ns)
+.. list-table:: Clock insertion delay of run release_15 (ns)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -58,31 +57,31 @@ that mean rather than against the latest sink.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``core_clk``, all 8,661 sinks
-     - 2.532 to 3.497
-     - 1.467 to 1.985
-     - 0.995 to 1.351
+   * - ``core_clk``, all 8,723 sinks
+     - 2.495 to 3.318
+     - 1.448 to 1.884
+     - 0.976 to 1.281
    * - ``core_clk``, mean of the port registers
-     - 3.058
-     - 1.740
-     - 1.183
-   * - ``pcs_clk``, all 648 sinks
-     - 2.082 to 2.241
-     - 1.191 to 1.270
-     - 0.795 to 0.857
+     - 2.928
+     - 1.676
+     - 1.142
+   * - ``pcs_clk``, all 666 sinks
+     - 2.026 to 2.191
+     - 1.166 to 1.257
+     - 0.790 to 0.861
    * - ``reg_clk``, all 85 sinks
-     - 1.416 to 1.660
-     - 0.805 to 0.952
-     - 0.533 to 0.628
+     - 1.175 to 1.226
+     - 0.675 to 0.709
+     - 0.454 to 0.479
 
 The figures are read by ``make insertion-delay`` and ``make
 insertion-corners`` on the routed database, with the kit's maximum RC rules
 at ss, the nominal at tt and the minimum at ff, and the 5% late derate. The
-latest ``core_clk`` sink at ss is 0.003 ns inside the 3.5 ns target. The port
+latest ``core_clk`` sink at ss is 0.182 ns inside the 3.5 ns target. The port
 register means come from the sign-off run's port skew check, which reads its
 own extraction. The earliest ``core_clk`` sinks are macro clock pins, and the
-latest are gated registers of the loop initialization buffer. The port
-registers of ``core_clk`` lie within 0.405 ns of their mean at ss, against the
+latest are gated registers of the transmit framer's prefetch buffer. The port
+registers of ``core_clk`` lie within 0.355 ns of their mean at ss, against the
 0.5 ns that sign-off allows.
 
 
@@ -288,8 +287,8 @@ In functional use ``scan_en`` and ``test_mode`` must be held static at 0. In
 shift mode both are 1 and all three clock ports run at 20 MHz. No chain crosses a
 clock domain, so no lockup latch is needed. The chains are stitched by the
 flow after the first placement, so they exist only in the netlist, and
-``scan_out`` is tied to 0 in the RTL. In release_10 chains 0 to 4 hold 1,437
-flops each, chain 5 holds 1,436, chain 6 holds 648 and chain 7 holds 85.
+``scan_out`` is tied to 0 in the RTL. In release_15 chain 0 holds 1,448
+flops, chains 1 to 5 hold 1,447 each, chain 6 holds 666 and chain 7 holds 85.
 
 
 Placement and power
@@ -345,19 +344,19 @@ nothing lies above met5. The drop along the straps is therefore counted as
 the block's, and your grid's drop up to the die edge adds to it. The figure
 holds only if you feed each strap at both ends.
 
-.. list-table:: Static IR drop of run release_10, slow corner, workload test
+.. list-table:: Static IR drop of run release_15, slow corner, workload test
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Limit
-     - release_10
+     - release_15
    * - Worst drop, worse rail
      - 48 mV (3%)
      - 7.78 mV (0.49%)
    * - Block power
      - none
-     - 122.2 mW
+     - 121.8 mW
 
 Orientation
 -----------
@@ -522,11 +521,11 @@ and fast views:
   capture included, and any arc of the Liberty models that passes through
   one,
 * the arrival at the 20 macro clock pins, among them the earliest ``core_clk``
-  sink of release_10 (2.532 ns at ss),
+  sink of release_15 (2.495 ns at ss),
 * the capacitance limit of the macro read-data pins (27.56 fF), and the
   0.75 ns slew that the block holds on the macro address and mask pins in
   place of the view's 0.04 ns limit, which no cell meets at the slow corner.
 
 The power grid and the IR analysis take 6 mW for each macro, the
-specification's figure at full load. The block power of 122.2 mW and the drop
+specification's figure at full load. The block power of 121.8 mW and the drop
 of 7.78 mV rest on it and are estimates too.

@@ -2,6 +2,66 @@
 fcal_port releases
 ==================
 
+Release 1.5
+===========
+
+Release 1.5 is the fcal_port block as built in run release_15
+(``runs/release_15.rst``), from the RTL of 22c21c0 and the flow of 8617526.
+It is signed off: ``make signoff`` at bf4255f gave SIGNOFF PASS with 30 checks
+passed (frozen, rebuilt, levels and faults not applicable), the record check
+against ``runs/signoff.csv`` renewed from this layout among them, and every
+own check passed. The layout was built from the clock tree on at 8617526,
+from the synthesized and placed database of release_14 (22c21c0), whose
+inputs are the same files; make found it up to date at bf4255f.
+
+What changed from 1.4
+---------------------
+
+* Loop initialization marks its own init frames: the low byte of each init
+  frame's parameter field carries the mark of an initialization, and a master
+  takes only its present LISM and frames as returned. A port that has
+  forwarded no lower LISM passes no other init frame on. Review row AA2 is
+  mended; rows AA8 to AA11 list what the marks leave.
+* The elasticity buffer deletes copies of a LIP in a long run from a write
+  level of 14, so a stall's LIP run from a neighbour up to 200 ppm fast no
+  longer overflows it (review row AA6). Each deleted copy leaves the LIP
+  count one higher until the return wait passes (row AA7), which no run
+  checks.
+* The ECO puts a repeater before an SRAM input over 95% of the slew limit on
+  a net with several loads.
+* The clock tree starts levels 2 and up at 0.40 pF, so the register tree
+  keeps four levels and an inverter root.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - release_15
+   * - Line rate, each direction
+     - at most 527 words a frame
+     - 527 and 527
+   * - Receive-buffer read
+     - at most 5 core cycles
+     - 5
+   * - Setup, every mode and clock, ss
+     - at least 0
+     - +0.286 ns
+   * - Hold, every corner
+     - at least 0
+     - +0.134 ns
+   * - Core clock insertion delay, ss, maximum RC rules
+     - at most 3.5 ns
+     - 3.318 ns
+   * - Slew at ss
+     - 0.75 ns
+     - no pin over
+
+
 Release 1.4
 ===========
 

@@ -9,30 +9,26 @@ clock, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros in place of the withdra
 (three receive credit buffers and one transmit frame buffer of two banks each, the exchange
 table and the login context).
 
-![fcal_port routed (run release_13): ten SRAMs in two rows, logic in the band between them](runs/release_13/layout.png)
+![fcal_port routed (run release_15): ten SRAMs in two rows, logic in the band between them](runs/release_15/layout.png)
 
-**Status: not signed off.** The last finished layout is run release_13 (`runs/release_13.rst`),
-which holds the RTL of 8c182ff: `make signoff` on a clean clone of 8071f39 built it from the
-start to GDS and ran the sign-off command and every own check. The present RTL differs from it
-in loop initialization's marks (c4aa822, b091a9e) and the elasticity buffer's LIP deletion
-(fe37963), and the present ECO in its repeaters for SRAM input pins (9c1b759); no finished
-layout holds them yet. The command gave SIGNOFF FAIL with 26
-checks passed. rtl failed only on a row of `signoff/pending` under which nothing failed, which is
-removed since. electrical is open on one pin over the 0.75 ns slew limit at ss,
-`rx_buffer1_bank1.macro/din0[19]` at 0.793 ns, which the ECO's three rounds left. record is open
-because `runs/signoff.csv` holds release_10's figures and this layout's cell area, wire length,
-setup slack and excepted endpoints lie outside 2% of them. Every own check passed, and the core
-clock insertion delay is 3.422 ns at ss with the kit's maximum RC rules. The commits after
-8071f39 up to 1f60beb changed only the testbench (the outcome of one interrupt bit, and a phase
-of `+test=errors` with EOFs received in their BCB5 forms), documents and run records.
+**Status: signed off.** Run release_15 (`runs/release_15.rst`, release 1.5 in
+`doc/release.rst`) holds the present RTL (22c21c0: the marks of init frames and the LIP
+deletion of the elasticity buffer) and the flow of 8617526. `make signoff` at bf4255f gave
+SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and faults not applicable), and
+every own check passed. The layout was built from the clock tree on in a clone of 8617526, from
+release_14's synthesized and placed database of 22c21c0, whose inputs are the same files;
+`runs/signoff.csv` was then renewed from it by `signoff run --only ... --record`, and
+`make signoff` at bf4255f found the layout up to date and ran the command and every own check
+on it. The commits after bf4255f change only documents and run records.
 
-Before it, release_13a (`runs/release_13a.rst`, ff8845b) stopped in the incremental global
-route after design repair on one gcell over capacity, which the layer reserve of 8071f39 mends.
-release_10 (release 1.3, RTL of 6ee9e25) had failed electrical on 44 pins and rtl on 68
-unmatched registers.
+Before it, release_14 (`runs/release_14.rst`, 22c21c0) failed clocks on one port register
+2.8 ps over the 0.5 ns port skew limit and the own insertion checks at 3.595 ns, because its
+register tree had five levels and a buffer root; 8617526 mends that. release_13 (release 1.4,
+RTL of 8c182ff) had one data pin over the slew limit, which the ECO's repeaters for SRAM inputs
+(9c1b759) mend.
 
 The clock tree gives the register and macro trees a port driver and trunk each, and routes the
-register tree's trunk, root net and level-4 to level-2 nets (36 nets) with a wide rule, which
+register tree's trunk, root net and level-4 to level-2 nets (33 nets in release_15) with a wide rule, which
 keeps them on met3 and met4 (`runs/cts_4.rst`). Placement runs at density 0.54, since
 release_9's placement at 0.60 overflowed in global routing (`runs/release_9.rst`).
 
@@ -64,32 +60,34 @@ testbench cases or review rows that failed on the RTL before it. The outline tha
 
 ## Targets and results
 
-Every figure comes from run release_13 (`runs/release_13.rst`): `make signoff` on a clean clone
-of 8071f39, from the start to GDS, the sign-off command and the own checks on that one layout.
+Every figure comes from run release_15 (`runs/release_15.rst`): the sign-off command and the
+own checks of `make signoff` at bf4255f on that one layout.
 
-| Target | Limit | Measured (release_13) |
+| Target | Limit | Measured (release_15) |
 |---|---|---|
 | Transmit line rate (`bench_tx_frame_words`) | at most 527 words per frame | 527 |
 | Receive line rate (`bench_rx_frame_words`) | at most 527 words per frame | 527 |
 | Receive-buffer read (`bench_rx_read_cycles`) | at most 5 core cycles | 5 |
 | Bench on RTL, synthesized and final netlists | pass | pass: 17 of 17 bench items on the RTL, gatesim 24 of 24 |
-| RTL coverage | 90% lines and branches | pass (3 of 3 items) |
-| Mutants | 85% of 30, 70% of 20 in control | pass (29 of 30, 18 of 20 in the function check of e4fab1e, same RTL) |
-| Cells | about 35,000 (ceiling 70,000) | 32,151 synthesized |
+| RTL coverage | 90% lines and branches | pass (99.53% lines, 98.72% branches) |
+| Mutants | 85% of 30, 70% of 20 in control | pass (29 of 30, 18 of 20) |
+| Cells | about 35,000 (ceiling 70,000) | 32,659 synthesized |
 | Die area (outline fixed at RTL freeze) | at most 5,426,406 um2 | 5,426,400 um2 |
-| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.035 ns |
-| Hold, both modes, all corners | slack at least 0 | +0.119 ns |
-| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | 3.422 ns (1.954 ns at tt, 1.331 ns at ff) |
-| Slew | the SDC's 0.75 ns | **1 pin over at ss**: `rx_buffer1_bank1.macro/din0[19]` 0.793 ns |
+| Setup, all modes and clocks (ss, extracted) | slack at least 0 | +0.286 ns |
+| Hold, both modes, all corners | slack at least 0 | +0.134 ns |
+| Core clock insertion delay (ss, derated, maximum RC rules) | at most 3.5 ns | 3.318 ns (1.884 ns at tt, 1.281 ns at ff) |
+| Core port registers from their mean (ss) | at most 0.5 ns | 0.355 ns |
+| Slew | the SDC's 0.75 ns | none over |
 | Capacitance | Liberty's limits | none over |
-| Static IR drop per rail | at most 3% | pass (ir, 2 of 2 items) |
+| Static IR drop per rail | at most 3% | 0.49% (7.78 mV) on VDD, 0.46% on VSS |
 | Routing, antennas, DRC, LVS | clean | pass |
-| RTL against the final netlist | every register matched | pass (the only failed item was the stale pending row) |
+| RTL against the final netlist | every register matched | pass |
 | Equivalence and crossings | proved, every crossing listed | pass |
 | Scan shift through all 8 chains | every flop, every shift | pass (`make scan-shift`) |
 | No unknown control output after reset | none | pass (`make four-state`) |
 | No withdrawn 512x32 shape | none | none (`make check-withdrawn-final`) |
-| Record against `runs/signoff.csv` | within 2% | **open**: cell area, wire length, setup slack and excepted endpoints differ from release_10's |
+| Record against `runs/signoff.csv` | within 2% | pass (18 of 18, file renewed from this layout) |
+| Power (workload, ss) | none | 121.8 mW |
 
 fcal_port is one level, so the sign-off command's flat timing is the project's flat timing
 and no own flat-timing script is needed. SRAM timing rests on the kit's typical-only Liberty
@@ -114,13 +112,10 @@ Closed:
   17), coverage (99.53% lines, 98.72% branches) and mutants (29 of 30, 18 of 20 in control),
   and `make bench-long` (`+test=init_long`) passed at seeds 1 to 5 on the same commit.
 - Constraints for the func and shift modes, floorplan, power grid, scan chains, placement, the
-  project's own clock trees, routing, the ECO in up to three rounds, fill and GDS.
+  project's own clock trees, routing, the ECO in up to three rounds, fill and GDS, signed off
+  in release_15 (SIGNOFF PASS at bf4255f, every own check passed).
 
 Open:
-- Release_13 is not signed off: one data pin over the slew limit at ss (electrical) and the
-  record against `runs/signoff.csv` stand in `signoff/pending`. A second `make signoff` after
-  renewing the record, and the slew pin mended in the ECO, are the next work. Setup slack fell
-  from release_10's 0.328 ns to 0.035 ns, and the cause was not read.
 - Loop initialization, minor and not changed: a core reset starts the marks again at 01, so
   an own LISM sent just before the reset can make the engine master early (row AA8); two ports
   with one port name take each other's LISMs (AA10); a lower LISM that arrives while the engine
@@ -142,9 +137,6 @@ Open:
   two fill words. Three mutants survive the function check, `exchange_engine`'s login_valid,
   `loop_init`'s buffer write and `rx_buffer_control`'s bank write, all listed in
   `doc/testbench.rst`.
-- The phase of `+test=errors` with good frames ending in BCB5D5D5 and BCB57575, and BCB55555
-  between frames, has run on the RTL only. The gate-level runs of release_13 on the synthesized
-  and final netlists used the bench before it.
 - No placement region moves the transmit framer and loop port east beside the SerDes pins,
   where the plan first put them. The `ser_` outputs cross 1.7 mm of the band, and the ECO's
   repeaters carry them.
