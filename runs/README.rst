@@ -448,3 +448,12 @@ Dashes are stages the run did not reach.
      - 0 in every global route
      - 0 router violations, antennas, DRC and LVS pass; 0 pins over slew
      - 561,670 um2 of cells; 3,763,800 um of wire; insertion 3.595 ns at ss with the maximum RC rules (five register-tree levels, clkbuf_16 root)
+   * - release_15
+     - ``release_15.rst``
+     - ``make signoff`` in a clone of 8617526 from release_14's placed database: clock tree to GDS; then at bf4255f, layout up to date, the command and every own check: SIGNOFF PASS (30 checks), 11 own checks passed
+     - +0.286 over all clocks (sign-off)
+     - 0
+     - +0.134
+     - 0 in every global route
+     - 0 router violations, antennas, DRC and LVS pass; 0 pins over slew
+     - 559,840 um2 of cells; 3,767,400 um of wire; insertion 3.318 ns at ss with the maximum RC rules (four register-tree levels, clkinv_16 root)
