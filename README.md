@@ -153,8 +153,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 loop-initialization bench (`make bench-long`), the withdrawn-shape check, the
 flow through global placement, `signoff run --early` on that database and the floorplan and
 scan check, and ends with a line `ci: N passed, N failed`. On a clean clone of commit
-56b840e with an empty `HOME`, beside a layout run in its placement and clock tree stages, it
-gave 6 passed, 0 failed in 870 s, most of it the long bench's Verilator build and run.
+1c629d1 with an empty `HOME`, on an otherwise idle machine, it gave 6 passed, 0 failed in
+915 s, most of it the long bench's Verilator build and run.
 
 | Command | What it does |
 |---|---|
