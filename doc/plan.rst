@@ -1213,10 +1213,8 @@ driver and its loads). These loads set the shape:
    * - Level 2 and above
      - 0.40
      - eight loads at most; raised by 0.05 pF, up to 0.60 pF, where a level
-       would not halve the count of its loads. At 0.35 pF the RTL of 22c21c0
-       gave nine level-3 drivers, one over the top net's eight, and two more
-       levels with a clkbuf_16 root: 3.595 ns at ss routed (run release_14).
-       At 0.40 pF it has four levels and an inverter root
+       would not halve the count of its loads. 0.40 pF keeps the register
+       tree at four levels with an inverter root (``runs/release_14.rst``)
    * - Macro clock pin
      - 0.12
      - two pins at most, for 150 ps at the typical corner
